@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 8.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: synthesized cell area at 52% utilization, 1.6 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 4815

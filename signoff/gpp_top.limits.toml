@@ -62,3 +62,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 8192
+
+# Outline fixed at RTL freeze: two rows of eight frozen tiles, channels, keep-out gap,
+# U-turn strip and the top column
+[[goal]]
+figure = "die_area_um2"
+max = 140006

@@ -10,7 +10,7 @@ TILE_RTL := $(if $(TILE_RTL),$(TILE_RTL),rtl/gpp_tile.sv $(wildcard rtl/tile_*.s
 TILE_FLOW := flow/common.tcl $(TILE_SETTINGS) $(TILE_SDC)
 TILE_NETLIST := $(TILE_BUILD)/synth/gpp_tile.v
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-check-bad tile-equivalence tile-early tile-views-placed tile-cts tile-grt tile-route tile-final tile-views tile-gds tile-images
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-check-bad tile-equivalence tile-early tile-views-placed tile-cts tile-grt tile-route tile-eco tile-final tile-views tile-gds tile-images
 
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/scan_swap.odb
@@ -18,6 +18,7 @@ tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-grt: $(TILE_BUILD)/grt.odb
 tile-route: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/eco.odb
 tile-final: $(TILE_BUILD)/final.odb
 
 # Synthesis
@@ -49,7 +50,14 @@ $(TILE_BUILD)/grt.odb $(TILE_BUILD)/grt.def &: flow/tile/grt.tcl $(TILE_FLOW) $(
 $(TILE_BUILD)/route.odb $(TILE_BUILD)/route.def &: flow/tile/route.tcl $(TILE_FLOW) $(TILE_BUILD)/grt.odb
 	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/route.log)
 
-$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: flow/tile/final.tcl $(TILE_FLOW) $(TILE_BUILD)/route.odb
+# Post-route ECO on the routed database's extracted wires
+$(TILE_BUILD)/route.spef: scripts/write_spef.tcl $(TILE_BUILD)/route.odb
+	export SPEF_ODB=$(TILE_BUILD)/route.odb SPEF_FILE=$@ && $(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/route_spef.log)
+
+$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.def &: flow/tile/eco.tcl $(TILE_FLOW) $(TILE_BUILD)/route.odb $(TILE_BUILD)/route.spef
+	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/eco.log)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: flow/tile/final.tcl $(TILE_FLOW) $(TILE_BUILD)/eco.odb
 	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/final.log)
 
 # Floorplan and scan targets of the placed tile

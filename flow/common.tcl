@@ -77,13 +77,34 @@ proc save_stage {stage} {
 
 # Guards
 # check_setup prints a line for each kind of gap (unconstrained endpoints, ports without a
-# delay, unclocked registers, loops) and nothing on a clean design.
+# delay, unclocked registers, loops), each followed by the names, and nothing on a clean design.
+# Names that the settings list in constraint_gaps_allowed are known and left out.
 proc guard_constraints {} {
     utl::teeStringBegin
     check_setup -verbose
     set report [string trim [utl::teeStringEnd]]
+    set allowed [expr {[info exists ::constraint_gaps_allowed] ? $::constraint_gaps_allowed : {}}]
+    set kinds {}
+    foreach line [split $report \n] {
+        if {[string match "Warning: There *" $line]} {
+            set heading $line
+            dict set kinds $heading {}
+        } elseif {[string trim $line] ne ""} {
+            dict lappend kinds $heading [string trim $line]
+        }
+    }
+    set gaps {}
+    dict for {heading names} $kinds {
+        set left [lmap name $names { expr {$name in $allowed ? [continue] : $name} }]
+        if {[llength $left] || ![llength $names]} {
+            lappend gaps "$heading [lrange $left 0 9]"
+        }
+    }
+    if {[llength $gaps]} {
+        error "constraints are incomplete:\n[join $gaps \n]"
+    }
     if {$report ne ""} {
-        error "constraints are incomplete:\n$report"
+        puts "known constraint gaps: $allowed"
     }
 }
 
@@ -361,4 +382,219 @@ proc guard_drc {report} {
     if {$markers > 0} {
         error "$markers DRC markers in $report"
     }
+}
+
+# Spare cells
+# Clusters of gates for a metal-only change, at evenly spaced points along the placed logic, so
+# that they follow where the function's cells are. Each cluster's inputs are tied low by a tie
+# cell of its own, and the outputs stay open. They are placed before legalization and fixed
+# after it.
+proc insert_spare_cells {clusters masters tie_master band} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set step [expr {round($band * [$block getDbUnitsPerMicron])}]
+    set logic {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set column [expr {$x / $step}]
+        lappend logic [list $column [expr {$column % 2 ? -$y : $y}] $x $y]
+    }
+    set logic [lsort -integer -index 0 [lsort -integer -index 1 $logic]]
+
+    set count [llength $logic]
+    for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+        lassign [lindex $logic [expr {int(($cluster + 0.5) * $count / $clusters)}]] column key x y
+        set low [odb::dbNet_create $block spare_${cluster}_low]
+        set cells [list [odb::dbInst_create $block [$db findMaster $tie_master] spare_${cluster}_tie]]
+        [[lindex $cells 0] findITerm L] connect $low
+        set index 0
+        foreach name $masters {
+            set inst [odb::dbInst_create $block [$db findMaster $name] spare_${cluster}_$index]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $low }
+            }
+            lappend cells $inst
+            incr index
+        }
+        foreach inst $cells {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+    }
+    global_connect
+    puts "spare cells: $clusters clusters of [expr {[llength $masters] + 1}] cells"
+}
+
+proc spare_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc fix_spare_cells {} {
+    foreach inst [spare_cells] {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+    }
+}
+
+# Every later stage must keep the spares as they were fixed: count, masters, place and ties.
+proc guard_spare_cells {clusters masters tie_master} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set faults {}
+    set area 0.0
+    set cells [spare_cells]
+    set expected [expr {$clusters * ([llength $masters] + 1)}]
+    if {[llength $cells] != $expected} {
+        lappend faults "[llength $cells] spare cells, not $expected"
+    }
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster slot]} {
+            lappend faults "[$inst getName] is not a spare's name"
+            continue
+        }
+        set wanted [expr {$slot eq "tie" ? $tie_master : [lindex $masters $slot]}]
+        if {[$master getName] ne $wanted} {
+            lappend faults "[$inst getName] is a [$master getName], not $wanted"
+        }
+        if {![$inst isFixed]} {
+            lappend faults "[$inst getName] is not fixed"
+        }
+        if {![$inst isDoNotTouch]} {
+            lappend faults "[$inst getName] is not dont_touch"
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+            }
+        }
+    }
+    puts [format "spare cells: %d, %.1f um2" [llength $cells] $area]
+    if {[llength $faults]} {
+        error "[llength $faults] spare cell faults: [lrange $faults 0 9]"
+    }
+}
+
+# Post-route ECO
+# A round times the routed design on its extracted wires and repairs what the reports still
+# show, by the level's repair script. Cells that the repair left alone are locked while the new
+# and resized ones are legalized, and only the nets on their pins are routed again. A round
+# that changes nothing copies its stage unchanged.
+proc placement_signature {} {
+    set entries {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set entries [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $entries
+}
+
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne
+                [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc net_pins {net} {
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
+}
+
+proc eco_round {from to repair} {
+    global results eco_setup_target eco_hold_target
+    set block [ord::get_db_block]
+    set setup [corner_slack ss max]
+    set hold [corner_slack ff min]
+    with_output_to_variable limits {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set limits [string trim $limits]
+    puts [format "eco examined: %d cells, %d nets, setup WNS %s ps at SS, hold WNS %s ps at FF, %s" \
+        [llength [$block getInsts]] [llength [$block getNets]] $setup $hold \
+        [expr {$limits eq "" ? "no slew, capacitance or fanout violation" : "limit violations:"}]]
+    if {$limits ne ""} {
+        puts $limits
+    }
+    set needs [dict create \
+        design [expr {$limits ne ""}] \
+        setup [expr {$setup ne "none" && $setup < $eco_setup_target}] \
+        hold [expr {$hold ne "none" && $hold < $eco_hold_target}]]
+    puts "eco needs: $needs"
+
+    if {![tcl::mathop::+ {*}[dict values $needs]]} {
+        file copy -force $results/$from.odb $results/$to.odb
+        file copy -force $results/$from.def $results/$to.def
+        puts "eco: nothing to repair, $to is $from unchanged"
+        return 0
+    }
+
+    set before [placement_signature]
+    set connections [dict create]
+    foreach net [$block getNets] {
+        dict set connections [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+    apply $repair $needs
+    set moved [changed_cells $before]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed [changed_cells $before]
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $connections $name] || [dict get $connections $name] != [net_pins $net]} {
+            dict set nets $name $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set removed 0
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    puts "eco changed: [llength $changed] cells new, resized or moved, $removed removed,\
+        [dict size $nets] nets to route again"
+    global_route -end_incremental -verbose
+    detailed_route -output_drc $results/${to}_drc.rpt -verbose 1
+    return [llength $changed]
 }

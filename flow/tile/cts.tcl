@@ -52,4 +52,5 @@ report_figures cts
 guard_constraints
 guard_placement
 guard_supplies
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 save_stage cts

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 
 set clock_tree_built 1
-load_stage route
+load_stage eco
 
 # Fill
 filler_placement $fill_cells
@@ -28,6 +28,7 @@ if {$markers > 0} {
 
 guard_hold_cells $hold_area_max
 guard_constraints
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 
 # The database is written before extraction, which drops the router's patches.
 save_stage final

@@ -39,4 +39,5 @@ report_figures grt
 guard_constraints
 guard_placement
 guard_supplies
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 save_stage grt

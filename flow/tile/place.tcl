@@ -111,8 +111,13 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
 
+# Spare cells
+insert_spare_cells $spare_clusters $spare_masters $spare_tie $spare_band
+
 # Legalization
 detailed_placement
+fix_spare_cells
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 
 # Cells by flavour, taps left out
 set counts [dict create]

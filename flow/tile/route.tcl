@@ -14,4 +14,5 @@ check_antennas
 # Detailed route
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 check_antennas
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 save_stage route

@@ -45,6 +45,13 @@ set place_dont_use {INV*_ASAP7_75t_SL BUF*_ASAP7_75t_SL}
 set port_buffer BUFx2_ASAP7_75t_L
 set placed_utilization_max 70
 
+# Spare cells
+set spare_masters {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clusters 19
+set spare_band 10.0
+
 # Clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -60,6 +67,11 @@ set hold_area_max 8.0
 # Routing
 set route_adjustment 0.25
 set route_setup_margin 10
+
+# ECO
+# A round repairs only where the extracted timing misses these targets (ps).
+set eco_setup_target 0
+set eco_hold_target 0
 
 # Fill
 # Each flavour's implant needs its own fillers.

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] design.tcl]
 
-load_timed_stage route
+load_timed_stage eco
 
 # Fill
 filler_placement $fill_cells
@@ -16,6 +16,7 @@ guard_supplies
 check_antennas
 guard_drc $results/final_drc.rpt
 guard_hold_cells $hold_area_max
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 
 # The database is written before extraction, which drops the router's patches.
 save_stage final

@@ -41,8 +41,12 @@ buffer_ports -buffer_cell $port_buffer
 repair_design
 read_constraints
 
+# Spare cells
+insert_spare_cells $spare_clusters $spare_masters $spare_tie $spare_band
+
 # Legalization
 detailed_placement
+fix_spare_cells
 
 # Setup repair
 # Cells are only sized and buffered, so the logic keeps its form for the equivalence proof.
@@ -130,4 +134,9 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay max -scenes ss -fields {slew cap fanout}
 report_checks -path_delay min -scenes ff -format end -group_path_count 5
 report_figures place
+
+guard_constraints
+guard_placement
+guard_supplies
+guard_spare_cells $spare_clusters $spare_masters $spare_tie
 save_stage place

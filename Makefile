@@ -40,7 +40,8 @@ xcheck:
 	scripts/xcheck.sh
 
 # CI: every step runs, and the summary line counts them
-CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early top-early
+CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early \
+	top-place-ci top-check-ci top-early
 
 ci:
 	@mkdir -p $(CI_OUT)

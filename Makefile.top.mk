@@ -20,7 +20,7 @@ $(TOP_BUILD)/%: export TILE_LEF := $(TOP_TILE_LEF)
 $(TOP_BUILD)/%: export TILE_LIB_SS := $(TOP_TILE_LIB_SS)
 $(TOP_BUILD)/%: export TILE_LIB_FF := $(TOP_TILE_LIB_FF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-images
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-images
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -28,6 +28,7 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 
 # Layout runs are pinned to a fixed set of cores, one heavy run at a time
@@ -66,13 +67,35 @@ $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: flow/top/grt.tcl $(TOP_FLOW) $(TOP_
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: flow/top/route.tcl $(TOP_FLOW) $(TOP_BUILD)/grt.odb
 	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_CPUS))
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: flow/top/final.tcl $(TOP_FLOW) $(TOP_BUILD)/route.odb
+# Post-route ECO on the routed database's extracted wires
+$(TOP_BUILD)/route.spef: scripts/write_spef.tcl $(TOP_BUILD)/route.odb
+	export SPEF_ODB=$(TOP_BUILD)/route.odb SPEF_FILE=$@ && $(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/route_spef.log,$(TOP_CPUS))
+
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: flow/top/eco.tcl $(TOP_FLOW) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef
+	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/eco.log,$(TOP_CPUS))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: flow/top/final.tcl $(TOP_FLOW) $(TOP_BUILD)/eco.odb
 	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/final.log,$(TOP_CPUS))
 
-# Sign-off's early checks on the synthesized netlist, since CI does not place the top
-.PHONY: top-early
-top-early: $(TOP_NETLIST) tile-views
-	signoff run signoff/gpp_top.toml --early $(TOP_NETLIST) --out build/signoff_early_top
+# The top through placement for CI, in a folder of its own, on views of the placed tile. The
+# tile's outline and pins are fixed at its floorplan, so these views serve the top's floorplan.
+CI_TOP_BUILD ?= build/ci/flow_top
+CI_TOP_VARS = TOP_BUILD=$(CI_TOP_BUILD) TOP_TILE_VIEW_DIR=$(TILE_BUILD)/views_placed
+
+.PHONY: top-place-ci top-check-ci top-check-placed top-early
+top-place-ci: tile-views-placed
+	$(MAKE) --no-print-directory top-place $(CI_TOP_VARS)
+
+top-check-ci: top-place-ci
+	$(MAKE) --no-print-directory top-check-placed top-check-bad $(CI_TOP_VARS)
+
+top-check-placed: $(TOP_BUILD)/place.def
+	$(TOP_CHECK) --def $<
+
+# Sign-off's early checks on the placed top of CI. Sign-off reads the tile's routed views,
+# which have the same outline and pins as the placed ones.
+top-early: top-place-ci tile-views
+	signoff run signoff/gpp_top.toml --early $(CI_TOP_BUILD)/place.def --out build/signoff_early_top
 
 # GDS: the routed DEF with the layouts of the kit's cells and of the tile. The kit has no
 # layout for the memories, so they keep their LEF views.

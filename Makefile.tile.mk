@@ -50,12 +50,14 @@ $(TILE_BUILD)/grt.odb $(TILE_BUILD)/grt.def &: flow/tile/grt.tcl $(TILE_FLOW) $(
 $(TILE_BUILD)/route.odb $(TILE_BUILD)/route.def &: flow/tile/route.tcl $(TILE_FLOW) $(TILE_BUILD)/grt.odb
 	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/route.log)
 
-# Post-route ECO on the routed database's extracted wires
+# Post-route ECO on the routed database's extracted wires. A round that changes nothing copies
+# the routed database, date and all, so its outputs are touched to keep them newer than the SPEF.
 $(TILE_BUILD)/route.spef: scripts/write_spef.tcl $(TILE_BUILD)/route.odb
 	export SPEF_ODB=$(TILE_BUILD)/route.odb SPEF_FILE=$@ && $(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/route_spef.log)
 
 $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.def &: flow/tile/eco.tcl $(TILE_FLOW) $(TILE_BUILD)/route.odb $(TILE_BUILD)/route.spef
 	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/eco.log)
+	touch $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.def
 
 $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: flow/tile/final.tcl $(TILE_FLOW) $(TILE_BUILD)/eco.odb
 	$(call PNR,$<,$(TILE_BUILD),$(TILE_BUILD)/final.log)

@@ -67,12 +67,14 @@ $(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: flow/top/grt.tcl $(TOP_FLOW) $(TOP_
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: flow/top/route.tcl $(TOP_FLOW) $(TOP_BUILD)/grt.odb
 	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_CPUS))
 
-# Post-route ECO on the routed database's extracted wires
+# Post-route ECO on the routed database's extracted wires. A round that changes nothing copies
+# the routed database, date and all, so its outputs are touched to keep them newer than the SPEF.
 $(TOP_BUILD)/route.spef: scripts/write_spef.tcl $(TOP_BUILD)/route.odb
 	export SPEF_ODB=$(TOP_BUILD)/route.odb SPEF_FILE=$@ && $(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/route_spef.log,$(TOP_CPUS))
 
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: flow/top/eco.tcl $(TOP_FLOW) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef
 	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/eco.log,$(TOP_CPUS))
+	touch $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: flow/top/final.tcl $(TOP_FLOW) $(TOP_BUILD)/eco.odb
 	$(call PNR,$<,$(TOP_BUILD),$(TOP_BUILD)/final.log,$(TOP_CPUS))

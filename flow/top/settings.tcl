@@ -52,7 +52,7 @@ set rail_width 0.018
 set cell_strap {M5 0.12 0.072 5.4 0.3}
 set tile_supply_layer M6
 set memory_supply_layer M4
-set mesh_horizontal {M8 1.6 1.6 10.8 2.0}
+set mesh_horizontal {M8 1.2 1.2 5.4 2.0}
 set mesh_vertical {M9 1.6 1.6 10.8 2.0}
 set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set strap_stack_cut_pitch 0.078

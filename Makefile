@@ -6,6 +6,7 @@ include tools/tools.mk
 include Makefile.tile.mk
 include Makefile.top.mk
 include Makefile.checks.mk
+include Makefile.handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -87,18 +88,3 @@ doc/images/top_%.png: export TILE_LIB_FF := $(TOP_TILE_LIB_FF)
 doc/images/top_%.png: build/flow_top/%.def flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION_TOP) \
 		openroad -exit flow/top/image.tcl >build/doc_image_top.log 2>&1
-
-# Hand-off to chip integration: the tile's abstract and timing views, netlists, parasitics,
-# constraints and the top's GDS, gathered in one folder
-HANDOFF := build/handoff
-
-handoff: tile-views top-gds $(CHECKS)/tile/level.spef $(CHECKS)/top/level.spef
-	mkdir -p $(HANDOFF)
-	cp build/flow_tile/views/gpp_tile.lef build/flow_tile/views/gpp_tile_ss.lib \
-		build/flow_tile/views/gpp_tile_ff.lib build/flow_tile/views/gpp_tile_tt.lib $(HANDOFF)/
-	cp build/flow_tile/final.v $(HANDOFF)/gpp_tile.v
-	cp build/flow_top/final.v $(HANDOFF)/gpp_top.v
-	cp $(CHECKS)/tile/level.spef $(HANDOFF)/gpp_tile.spef
-	cp $(CHECKS)/top/level.spef $(HANDOFF)/gpp_top.spef
-	cp constraints/gpp_tile.sdc constraints/gpp_top.sdc $(HANDOFF)/
-	cp build/flow_top/final.gds $(HANDOFF)/gpp_top.gds

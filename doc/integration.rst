@@ -6,29 +6,61 @@ These notes are for the team that places Bodhran-GPP in an encoder core. The blo
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in ``build/handoff`` from the routed layouts.
+``make handoff`` gathers the views in ``build/handoff`` from the routed layouts. Together with the ASAP7 kit, whose cell and memory views the netlists and models refer to, the folder holds what is needed to place the block and time it. The last column names the run and commit that built each file. It reads "release run" until the release run has been made, and is filled in from that run's record.
 
 .. table::
 
-   ======================== ==========================================================================
-   File                     Contents
-   ======================== ==========================================================================
-   ``gpp_top.gds``          Top level with the tile layouts and the kit's cells merged in. The memory
-                            macros stay as their abstract views, because the kit has no layout for them.
-   ``gpp_top.v``            Routed netlist of the top, tiles and memories as instances
-   ``gpp_top.spef``         Parasitics of the top's own nets
-   ``gpp_tile.lef``         Abstract of the tile (pins on M4 and M5, blockages up to M6)
-   ``gpp_tile_ss.lib``      Timing model at SS, 0.63 V, 100 C, with the built tree and extracted wires
-   ``gpp_tile_tt.lib``      Timing model at TT
-   ``gpp_tile_ff.lib``      Timing model at FF
-   ``gpp_tile.v``           Routed netlist of the tile
-   ``gpp_tile.spef``        Parasitics of the tile
-   ``gpp_top.sdc``          Constraints of the top, both modes (``SIGNOFF_MODE`` selects ``func`` or
-                            ``shift``)
-   ``gpp_tile.sdc``         Constraints of the tile, both modes
-   ======================== ==========================================================================
+   =============================== ============================================================ ===============
+   File                            Contents                                                     Run and commit
+   =============================== ============================================================ ===============
+   ``gpp_top.gds``                 Top level with the tile layouts and the kit's cells merged   release run
+                                   in. The memory macros stay as their abstract views, because
+                                   the kit has no layout for them.
+   ``gpp_top.lef``                 Abstract of the top: signal pins on the west and north       release run
+                                   edges (M4 to M7), ``VDD`` and ``VSS`` on the M9 straps, and
+                                   the routed shapes of every layer as obstructions
+   ``gpp_top_ss.lib``              Timing model of the top at SS, 0.63 V, 100 C, with the       release run
+                                   built tree and extracted wires
+   ``gpp_top_ff.lib``              Timing model of the top at FF                                release run
+   ``gpp_top.v``                   Routed netlist of the top, tiles and memories as instances   release run
+   ``gpp_top.spef``                Parasitics of the top's own nets                             release run
+   ``gpp_top_flat.v``              The top's netlist with the tiles named ``gpp_tile_N``, for   release run
+                                   flat timing
+   ``gpp_top_flat.spef``           The top's parasitics with the same names                     release run
+   ``gpp_top.sdc``                 Constraints of the top, both modes (``SIGNOFF_MODE``         release run
+                                   selects ``func`` or ``shift``), as committed
+   ``gpp_top_func.sdc``            Constraints of the top in ``func`` with every value          release run
+                                   resolved
+   ``gpp_top_shift.sdc``           Constraints of the top in ``shift`` with every value         release run
+                                   resolved
+   ``gpp_tile.lef``                Abstract of the tile (pins on M4 and M5, blockages up to M6) release run
+   ``gpp_tile_ss.lib``             Timing model of the tile at SS, with the built tree and      release run
+                                   extracted wires
+   ``gpp_tile_tt.lib``             Timing model of the tile at TT                               release run
+   ``gpp_tile_ff.lib``             Timing model of the tile at FF                               release run
+   ``gpp_tile.v``                  Routed netlist of the tile                                   release run
+   ``gpp_tile.spef``               Parasitics of the tile                                       release run
+   ``gpp_tile.sdc``                Constraints of the tile, both modes, as committed            release run
+   ``gpp_tile_func.sdc``           Constraints of the tile in ``func`` with every value         release run
+                                   resolved
+   ``gpp_tile_shift.sdc``          Constraints of the tile in ``shift`` with every value        release run
+                                   resolved
+   ``timing/flat_ss.txt``          Figures of the flat timing at SS: setup slack between        release run
+                                   registers, clock arrivals and skews
+   ``timing/flat_ff.txt``          The same at FF, with hold slack between registers            release run
+   ``timing/flat_*_registers.rpt`` Worst setup and hold paths between registers, at SS and at   release run
+                                   FF
+   ``timing/flat_*_inputs.rpt``    Worst setup and hold paths from the input ports              release run
+   ``timing/flat_*_outputs.rpt``   Worst setup and hold paths to the output ports               release run
+   ``timing/flat_*_hops.rpt``      Worst setup and hold slack of each hop between neighbouring  release run
+                                   tiles, then the three worst paths of each
+   =============================== ============================================================ ===============
 
-Each timing model was written in a session with only its own corner loaded, from the tile's constraints without their driving cells, so the models carry no clock-port driver in their arcs and the fast model has the fast clock-to-output. For timing across the array, read both netlists and each level's SPEF (the tile's once for every instance) rather than the tile's models: the flat figures in the run records come from that.
+Each timing model was written in a session with only its own corner loaded, from its level's constraints without their driving cells, so the models carry no clock-port driver in their arcs and the fast model has the fast clock-to-output. The arcs count from the ``clk`` pin and include the clock tree inside the block, which the models also give as ``min_clock_tree_path`` and ``max_clock_tree_path``, so they are meant for a propagated clock. For timing across the array, read both netlists and each level's SPEF (the tile's once for every instance) rather than the models: the flat reports come from that. The tiles' instance names in ``gpp_top.v`` (``g_tile[N].u_tile``) are escaped, which ``read_spef -path`` does not follow, so the flat reports were timed on copies of the top's netlist and SPEF with the tiles renamed ``gpp_tile_N``, which the folder holds as ``gpp_top_flat.v`` and ``gpp_top_flat.spef``.
+
+The committed constraints take their port reference from ``/opt/signoff/sdc.tcl``, which comes with the sign-off tool. It picks the register whose clock arrival is nearest the mean of all registers. The files ``gpp_<level>_<mode>.sdc`` hold that pick, made on the layout of the clock-tree stage, as a plain ``-reference_pin``, with the clock, uncertainties, derates, case analysis, loads and exceptions of their mode, and read in OpenSTA without the sign-off tool. A session that reads the committed constraints picks the register again from its own timing, so its port slacks can differ from these files' by the spread of arrivals near the mean.
+
+The flat reports time both netlists with their SPEF in OpenSTA, in ``func``, with setup and hold at either corner. The figures files are the ones that the project's flat timing check judges, setup at SS and hold at FF. A hop runs from the ``out_`` pins of tile N to the registers of tile N+1 behind its ``in_`` pins. The hop from tile 2 to tile 3 crosses the keep-out and the hop from tile 7 to tile 8 is the U-turn between the rows, and the hop table marks both.
 
 Clock
 -----

@@ -296,6 +296,97 @@ if {[llength $misses]} {
     puts $file "FAIL: [join $misses {; }]"
 }
 close $file
+
+# Path reports
+# Written only where FLAT_REPORTS names a folder, both setup and hold at either corner. A hop
+# runs from the out_ pins of one block copy to the in_ pins of the next, and every hop must
+# have paths. The timer matches one -through on a wire, and a hop's out_ and in_ pins sit on
+# the same wire, so a hop is taken as the paths through the out_ pins that end at registers
+# of the next copy.
+if {[info exists ::env(FLAT_REPORTS)]} {
+    set reports $::env(FLAT_REPORTS)
+    file mkdir $reports
+    set report_options {-path_delay min_max -fields {slew cap fanout} -digits 2}
+
+    proc worst_slacks {text} {
+        set worst [dict create max none min none]
+        foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+            if {![regexp {Path Type: (max|min)} $path -> delay]
+                    || ![regexp {(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $path -> slack]} continue
+            if {[dict get $worst $delay] eq "none" || $slack < [dict get $worst $delay]} {
+                dict set worst $delay $slack
+            }
+        }
+        return $worst
+    }
+
+    proc report_text {args} {
+        sta::redirect_string_begin
+        set failed [catch {report_checks {*}$args} result]
+        set text [sta::redirect_string_end]
+        if {$failed} {
+            error $result
+        }
+        return $text
+    }
+
+    proc write_text {name text} {
+        set file [open $name w]
+        puts -nonewline $file $text
+        close $file
+    }
+
+    set groups [list \
+        registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 10] \
+        inputs [list -from [all_inputs -no_clocks] -group_path_count 10] \
+        outputs [list -to [all_outputs] -group_path_count 10]]
+    foreach {group selection} $groups {
+        set text [report_text {*}$selection {*}$report_options]
+        set worst [worst_slacks $text]
+        if {[dict get $worst max] eq "none" || [dict get $worst min] eq "none"} {
+            error "no setup or hold path in the $group report"
+        }
+        write_text $reports/flat_${corner}_$group.rpt $text
+        puts "report $group: worst setup [dict get $worst max], hold [dict get $worst min]"
+    }
+
+    if {[llength $blocks] > 1} {
+        set block_ends [dict create]
+        foreach pin [all_registers -data_pins] {
+            dict lappend block_ends [lindex [split [get_full_name $pin] /] 0] $pin
+        }
+        set hop_count [expr {[llength $blocks] - 1}]
+        set uturn [expr {[llength $blocks] / 2 - 1}]
+        set table [format "%-10s %-30s %12s %12s" hop kind "setup (ps)" "hold (ps)"]
+        set details ""
+        for {set hop 0} {$hop < $hop_count} {incr hop} {
+            set from [lindex $blocks $hop 1]
+            set to [lindex $blocks $hop+1 1]
+            set index [lindex $blocks $hop 0]
+            set kind "in the row"
+            if {[info exists keepout_after_tile] && $index == $keepout_after_tile} {
+                set kind "over the keep-out"
+            } elseif {$index == $uturn} {
+                set kind "U-turn between the rows"
+            }
+            if {![dict exists $block_ends $to]} {
+                error "no registers in $to"
+            }
+            set text [report_text -through [get_pins $from/out_*] -to [dict get $block_ends $to] \
+                -group_path_count 3 {*}$report_options]
+            set worst [worst_slacks $text]
+            if {[dict get $worst max] eq "none" || [dict get $worst min] eq "none"} {
+                error "no setup or hold path from $from/out_* to $to"
+            }
+            set label "$index to [lindex $blocks $hop+1 0]"
+            append table \n [format "%-10s %-30s %12s %12s" $label $kind [dict get $worst max] [dict get $worst min]]
+            append details "\nHop $label, $kind: $from/out_* to the registers of $to\n\n$text"
+        }
+        write_text $reports/flat_${corner}_hops.rpt "$table\n$details"
+        puts $table
+    }
+}
+
 if {[llength $misses]} {
     puts "flat timing FAIL: [join $misses {; }]"
     exit 1

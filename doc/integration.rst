@@ -80,9 +80,27 @@ Reset
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh. The IR analysis assumed the core's bumps on a 40 um checkerboard over the M9 straps, each feeding a 16 um pad, at 142.7 mW for the block with the memories at their stated power. The drop was 2.05% of the supply against the top's share of 2.2%, and 0.26% inside a tile against its 0.8%. A coarser bump pitch raises the top's drop quickly (2.4% and 3.9% at 50 um in an earlier grid), so the core's bump plan must give the block at least this density.
+The top's grid ends in an M8 and M9 mesh, with M8 straps of 1.2 um every 5.4 um and M9 straps of 1.6 um every 10.8 um for each supply. The IR analysis assumed the core's bumps on a 40 um checkerboard over the M9 straps, each feeding a 16 um pad, at 143.6 mW for the block with the memories at their stated power. The drop was 1.37% of the supply against the top's share of 2.2% (run top-s3), and 0.20% inside a tile against its 0.8% (run tile-s3). The worst drop sits at the north-west corner of the column, 16 um beyond the last row of bumps. A coarser bump pitch raises the top's drop quickly (2.4% and 3.9% at 50 um in an earlier grid), so the core's bump plan must give the block at least this density.
 
 Estimates
 ---------
 
 The memory macros have a typical timing view only. Paths through them are derated by 10% at every corner, and their power is the stated estimate. Figures that depend on them are marked as estimates in the run records.
+
+Metal-only ECO
+--------------
+
+Both levels are released ready for a change in the metal layers alone. Each carries spare gates, about 1% of its cells, in clusters of eight (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and AO22x1) with one TIELOx1 that holds their inputs low: 19 clusters in each tile and 43 in the top's column. The clusters follow the placed logic, are fixed and dont_touch, and every stage after placement checks that they are still there as placed. The specification's cell table gives their count and area.
+
+A metal-only change starts from the routed database of the level before fill (``eco.odb``, the output of the post-route ECO stage), so that the final stage can place the fill again. Since no cell moves, the fill comes out the same. The change is a script on that database, run by make as a stage of its own ahead of the final stage:
+
+1. Read ``eco.odb`` and its extracted wires (``scripts/write_spef.tcl`` writes them), with the level's SDC.
+2. Lift dont_touch from the chosen spares and their tie nets, start an incremental global route, then reconnect the pins of the logic to change and of the chosen spare cells: take the spare's input off its cluster's ``spare_N_low`` tie net and onto the new signal, and its output onto the net it must drive. Choose spares near the logic they replace, since their place is fixed.
+3. Destroy the wires of every net whose pins changed, end the incremental global route, and run the detailed router, which keeps the other wires as they are.
+4. Run the final stage as usual (fill, DRC, extraction) and rebuild the level's views and GDS.
+
+The spare-cell check of the later stages holds every spare to its tie, so it refuses a used spare as it stands. The change must rename each spare that it uses (``eco_`` in place of ``spare_``) and give the check the number of spares left, which the check does not take yet. No metal-only change has been made on the released layouts.
+
+The change itself is checked against the new RTL: synthesis of the changed RTL gives the reference, and the equivalence checker proves the changed layout's netlist against it. Then the level's whole sign-off runs again with a ``[frozen]`` table that names the database the change started from, so that sign-off can show that only the named cells and nets moved. Every check of a normal release must pass again, and on top of them the own checks of the routed level (flat timing, matched pins, cell shares, outline and the scan shift through every chain). A change in a tile is a change in all 16 copies, so the top's views, its flat timing and its sign-off run again as well.
+
+The post-route ECO stage (``eco.tcl`` at each level) is separate from such a change. It reads the routed database with the extracted wires, reports what it examined (setup at SS, hold at FF, and the slew, capacitance and fanout limits), and repairs only where those reports miss. It locks the cells that the repair left alone while it legalizes the new and resized ones, and routes again only the nets on their pins. On the released layouts it found nothing to repair, so its output is the routed database unchanged.

@@ -237,20 +237,27 @@ Layers: tiles route signals on M1 to M6, the top on M1 to M7 (M7 runs over the t
 Cell counts and the tile count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cells are counted without tap and filler cells.
+Cells are counted without tap and filler cells, and the function's cells apart from the spare cells. The placed and routed counts are those of runs tile-s3 and top-s3.
 
 .. table:: Cells against the plan
 
-   ============ ========= ================ ============== ================
-   Level        Plan      First synthesis  Placed         Routed
-   ============ ========= ================ ============== ================
-   Tile         24,000    15,330           16,998         18,545
-   Top          18,000    34,822           38,952         45,299
-   16 tiles     402,000   280,102          310,920        342,019
+   ============ ========= ================ ============== ============== ==================
+   Level        Plan      First synthesis  Placed         Routed         Spare cells
+   ============ ========= ================ ============== ============== ==================
+   Tile         24,000    15,330           16,981         18,700         171 (16.9 um2)
+   Top          18,000    34,822           39,725         45,282         387 (38.2 um2)
+   16 tiles     402,000   280,102          311,421        344,482        3,123 (309 um2)
    and top
-   ============ ========= ================ ============== ================
+   ============ ========= ================ ============== ============== ==================
 
 The tiles came out smaller than planned, because the crossing selects and the shared score pipeline need fewer cells than estimated, and the top came out larger, mostly in the builder's two prefix pipelines (15,000 cells) and the checker (11,500). With 16 tiles the block holds about 311,000 placed cells, with 12 about 243,000, so ``TILES`` stays at 16, the nearer to the planned total. We keep the function as specified rather than pad it, so the planned total of 402,000 cells is corrected to about 311,000 placed cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries about 1% of its cells as spares for a metal-only change. They come in clusters of eight LVT gates (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and AO22x1) with one TIELOx1 that ties every input low, and their outputs are left open. After global placement the clusters are put at evenly spaced points along the placed logic, so that they follow where the function's cells are (19 clusters in a tile, 43 in the top's column). They are then legalized with the rest, fixed and marked dont_touch, and every later stage checks that they are still there as placed.
+
+There are no spare flops. A spare register would either hang on the clock tree, where a dont_touch flop stops the tree builder, or stand unclocked, which the flow's constraint guard and the sign-off timing refuse. It would also have to join the scan chains or be left out of them, and both change the chain lengths that the scan shift check holds.
 
 RTL freeze
 ~~~~~~~~~~

@@ -20,4 +20,9 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    top-r2     e51e921 gpp_top   final       +27.2   0        +8.3    0          0     7,162     top-r2.rst
    top-s2     e51e921 gpp_top   sign-off    +27.2   0        +8.3    0          0     7,149     top-s2.rst
    rel-1      529715f both      release     +27.2   0        +4.9    0          0     n/a       rel-1.rst
+   flat-1     529715f gpp_top   flat        +23.5   0        +6.0    n/a        n/a   n/a       flat-1.rst
+   tile-s3    4c24b81 gpp_tile  sign-off    +47.4   0        +6.3    0          0     2,858     tile-s3.rst
+   eco-1      4c24b81 both      ECO         n/a     n/a      n/a     n/a        0     n/a       eco-1.rst
+   ir-base    b5c4048 gpp_top   IR only     n/a     n/a      n/a     75 (grt)   0     n/a       top-s3.rst
+   top-s3     4c24b81 gpp_top   sign-off    +32.6   0        +7.4    0          0     7,222     top-s3.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================

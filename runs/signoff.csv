@@ -1,27 +1,27 @@
 name,figure,value
-gpp_tile,cell_area_um2,2833.3
+gpp_tile,cell_area_um2,2858.47
 gpp_tile,core_area_um2,4435.24
 gpp_tile,die_area_um2,4814.76
 gpp_tile,excepted_endpoints,0
 gpp_tile,exceptions,1
-gpp_tile,hold_slack_ns,0.004902
+gpp_tile,hold_slack_ns,0.006289
 gpp_tile,period_ns,0.952
-gpp_tile,power_mw,4.06229
-gpp_tile,setup_slack_ns,0.047208
+gpp_tile,power_mw,4.11949
+gpp_tile,setup_slack_ns,0.047397
 gpp_tile,synth_cells,15330
 gpp_tile,timed_endpoints,15584
-gpp_tile,wire_length_um,112768
+gpp_tile,wire_length_um,113316
 gpp_top,bench_cycles_per_ctu,7168
-gpp_top,cell_area_um2,7148.56
+gpp_top,cell_area_um2,7221.81
 gpp_top,core_area_um2,137496
 gpp_top,die_area_um2,140005
 gpp_top,excepted_endpoints,4
 gpp_top,exceptions,3
-gpp_top,hold_slack_ns,0.008306
+gpp_top,hold_slack_ns,0.007384
 gpp_top,max_delays_ns,8.952
 gpp_top,period_ns,0.952
-gpp_top,power_mw,142.653
-gpp_top,setup_slack_ns,0.027212
-gpp_top,synth_cells,34733
+gpp_top,power_mw,143.574
+gpp_top,setup_slack_ns,0.032644
+gpp_top,synth_cells,34706
 gpp_top,timed_endpoints,62488
-gpp_top,wire_length_um,579767
+gpp_top,wire_length_um,585823

@@ -6,53 +6,53 @@ These notes are for the team that places Bodhran-GPP in an encoder core. The blo
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in ``build/handoff`` from the routed layouts. Together with the ASAP7 kit, whose cell and memory views the netlists and models refer to, the folder holds what is needed to place the block and time it. The last column names the run and commit that built each file. It reads "release run" until the release run has been made, and is filled in from that run's record.
+``make handoff`` gathers the views in ``build/handoff`` from the routed layouts. Together with the ASAP7 kit, whose cell and memory views the netlists and models refer to, the folder holds what is needed to place the block and time it. The last column names the run and commit that built each file: every file of release 1.0 comes from the release checkout of run rel-2.
 
 .. table::
 
    =============================== ============================================================ ===============
    File                            Contents                                                     Run and commit
    =============================== ============================================================ ===============
-   ``gpp_top.gds``                 Top level with the tile layouts and the kit's cells merged   release run
+   ``gpp_top.gds``                 Top level with the tile layouts and the kit's cells merged   rel-2 981cf2b
                                    in. The memory macros stay as their abstract views, because
                                    the kit has no layout for them.
-   ``gpp_top.lef``                 Abstract of the top: signal pins on the west and north       release run
+   ``gpp_top.lef``                 Abstract of the top: signal pins on the west and north       rel-2 981cf2b
                                    edges (M4 to M7), ``VDD`` and ``VSS`` on the M9 straps, and
                                    the routed shapes of every layer as obstructions
-   ``gpp_top_ss.lib``              Timing model of the top at SS, 0.63 V, 100 C, with the       release run
+   ``gpp_top_ss.lib``              Timing model of the top at SS, 0.63 V, 100 C, with the       rel-2 981cf2b
                                    built tree and extracted wires
-   ``gpp_top_ff.lib``              Timing model of the top at FF                                release run
-   ``gpp_top.v``                   Routed netlist of the top, tiles and memories as instances   release run
-   ``gpp_top.spef``                Parasitics of the top's own nets                             release run
-   ``gpp_top_flat.v``              The top's netlist with the tiles named ``gpp_tile_N``, for   release run
+   ``gpp_top_ff.lib``              Timing model of the top at FF                                rel-2 981cf2b
+   ``gpp_top.v``                   Routed netlist of the top, tiles and memories as instances   rel-2 981cf2b
+   ``gpp_top.spef``                Parasitics of the top's own nets                             rel-2 981cf2b
+   ``gpp_top_flat.v``              The top's netlist with the tiles named ``gpp_tile_N``, for   rel-2 981cf2b
                                    flat timing
-   ``gpp_top_flat.spef``           The top's parasitics with the same names                     release run
-   ``gpp_top.sdc``                 Constraints of the top, both modes (``SIGNOFF_MODE``         release run
+   ``gpp_top_flat.spef``           The top's parasitics with the same names                     rel-2 981cf2b
+   ``gpp_top.sdc``                 Constraints of the top, both modes (``SIGNOFF_MODE``         rel-2 981cf2b
                                    selects ``func`` or ``shift``), as committed
-   ``gpp_top_func.sdc``            Constraints of the top in ``func`` with every value          release run
+   ``gpp_top_func.sdc``            Constraints of the top in ``func`` with every value          rel-2 981cf2b
                                    resolved
-   ``gpp_top_shift.sdc``           Constraints of the top in ``shift`` with every value         release run
+   ``gpp_top_shift.sdc``           Constraints of the top in ``shift`` with every value         rel-2 981cf2b
                                    resolved
-   ``gpp_tile.lef``                Abstract of the tile (pins on M4 and M5, blockages up to M6) release run
-   ``gpp_tile_ss.lib``             Timing model of the tile at SS, with the built tree and      release run
+   ``gpp_tile.lef``                Abstract of the tile (pins on M4 and M5, blockages up to M6) rel-2 981cf2b
+   ``gpp_tile_ss.lib``             Timing model of the tile at SS, with the built tree and      rel-2 981cf2b
                                    extracted wires
-   ``gpp_tile_tt.lib``             Timing model of the tile at TT                               release run
-   ``gpp_tile_ff.lib``             Timing model of the tile at FF                               release run
-   ``gpp_tile.v``                  Routed netlist of the tile                                   release run
-   ``gpp_tile.spef``               Parasitics of the tile                                       release run
-   ``gpp_tile.sdc``                Constraints of the tile, both modes, as committed            release run
-   ``gpp_tile_func.sdc``           Constraints of the tile in ``func`` with every value         release run
+   ``gpp_tile_tt.lib``             Timing model of the tile at TT                               rel-2 981cf2b
+   ``gpp_tile_ff.lib``             Timing model of the tile at FF                               rel-2 981cf2b
+   ``gpp_tile.v``                  Routed netlist of the tile                                   rel-2 981cf2b
+   ``gpp_tile.spef``               Parasitics of the tile                                       rel-2 981cf2b
+   ``gpp_tile.sdc``                Constraints of the tile, both modes, as committed            rel-2 981cf2b
+   ``gpp_tile_func.sdc``           Constraints of the tile in ``func`` with every value         rel-2 981cf2b
                                    resolved
-   ``gpp_tile_shift.sdc``          Constraints of the tile in ``shift`` with every value        release run
+   ``gpp_tile_shift.sdc``          Constraints of the tile in ``shift`` with every value        rel-2 981cf2b
                                    resolved
-   ``timing/flat_ss.txt``          Figures of the flat timing at SS: setup slack between        release run
+   ``timing/flat_ss.txt``          Figures of the flat timing at SS: setup slack between        rel-2 981cf2b
                                    registers, clock arrivals and skews
-   ``timing/flat_ff.txt``          The same at FF, with hold slack between registers            release run
-   ``timing/flat_*_registers.rpt`` Worst setup and hold paths between registers, at SS and at   release run
+   ``timing/flat_ff.txt``          The same at FF, with hold slack between registers            rel-2 981cf2b
+   ``timing/flat_*_registers.rpt`` Worst setup and hold paths between registers, at SS and at   rel-2 981cf2b
                                    FF
-   ``timing/flat_*_inputs.rpt``    Worst setup and hold paths from the input ports              release run
-   ``timing/flat_*_outputs.rpt``   Worst setup and hold paths to the output ports               release run
-   ``timing/flat_*_hops.rpt``      Worst setup and hold slack of each hop between neighbouring  release run
+   ``timing/flat_*_inputs.rpt``    Worst setup and hold paths from the input ports              rel-2 981cf2b
+   ``timing/flat_*_outputs.rpt``   Worst setup and hold paths to the output ports               rel-2 981cf2b
+   ``timing/flat_*_hops.rpt``      Worst setup and hold slack of each hop between neighbouring  rel-2 981cf2b
                                    tiles, then the three worst paths of each
    =============================== ============================================================ ===============
 

@@ -25,4 +25,5 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    eco-1      4c24b81 both      ECO         n/a     n/a      n/a     n/a        0     n/a       eco-1.rst
    ir-base    b5c4048 gpp_top   IR only     n/a     n/a      n/a     75 (grt)   0     n/a       top-s3.rst
    top-s3     4c24b81 gpp_top   sign-off    +32.6   0        +7.4    0          0     7,222     top-s3.rst
+   rel-2      981cf2b both      release 1.0 +32.6   0        +6.3    0          0     n/a       rel-2.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================

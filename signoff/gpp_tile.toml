@@ -1,39 +1,8 @@
-# Hardened tile
-include = "signoff/gpp_tile.limits.toml"
+# Hardened tile, release 1.0
+include = ["signoff/gpp_tile.limits.toml", "signoff/gpp_tile.common.toml"]
 design = "designs/gpp_tile.json"
 
 [files]
 synth = "build/flow_tile/synth/gpp_tile.v"
 def = "build/flow_tile/final.def"
 gds = "build/flow_tile/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gpp_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gpp_tile.sdc"]
-
-# Chain hop budgets, derived in the specification's neighbour-hop section
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -7,6 +7,7 @@ include Makefile.tile.mk
 include Makefile.top.mk
 include Makefile.checks.mk
 include Makefile.handoff.mk
+include Makefile.eco1.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -42,7 +43,7 @@ xcheck:
 
 # CI: every step runs, and the summary line counts them
 CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early \
-	top-place-ci top-check-ci top-early
+	top-place-ci top-check-ci top-early eco1-cases-check eco1-model-test eco1-tile-function eco1-top-function
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -57,20 +58,26 @@ ci:
 	[ $$fail -eq 0 ]
 
 clean:
-	rm -rf build/flow_tile build/flow_top $(CI_OUT)
+	rm -rf build/flow_tile build/flow_top build/eco1 $(CI_OUT)
 
 # The 12-tile configuration against the same cases, outside sign-off
 twelve:
 	scripts/twelve.sh
 
-# Every level from its sources to GDS, then the whole sign-off of each, the tile first, and the
-# project's own checks. This is not part of CI: it takes about an hour.
+# Every level of both releases from its sources to GDS, the ECO included, then the whole sign-off
+# of each configuration, the tile first, and the project's own checks on both releases. This is
+# not part of CI: it takes about two hours.
 signoff:
 	$(MAKE) tile-final tile-views tile-gds
 	$(SIGNOFF) run signoff/gpp_tile.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) top-final top-gds top-check
 	$(SIGNOFF) run signoff/gpp_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks check-bad xcheck twelve
+	$(MAKE) eco1-sources build/eco1/synth/gpp_tile.v eco1-tile eco1-views eco1-gds
+	$(SIGNOFF) run signoff/gpp_tile_eco1.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco1-top-gds
+	$(SIGNOFF) run signoff/gpp_top_eco1.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco1-own-checks
 
 # Small pictures for the documents, drawn from the layouts
 DOC_IMAGE_RESOLUTION_TILE = 0.12

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Design descriptions of a patched source copy, with paths from the repository root."""
+
+import argparse
+import json
+import os
+
+
+def rebase(design, sources):
+    def moved(path):
+        return os.path.join(sources, path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    design["model"] = moved(design["model"])
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+
+    # The benches read their cases from tests/cases unless told otherwise
+    cases = moved("tests/cases")
+    for index, plusargs in enumerate(bench["plusargs"]):
+        if "+cases=" in plusargs:
+            raise SystemExit(f"run '{plusargs}' already names its cases")
+        bench["plusargs"][index] = f"{plusargs} +cases={cases}"
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sources", required=True, help="the patched copy, from the root")
+    parser.add_argument("--out", required=True, help="folder for the rebased descriptions")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for source, target in (("designs/gpp_tile.json", "gpp_tile.json"), ("design.json", "gpp_top.json")):
+        with open(os.path.join(args.sources, source)) as file:
+            design = json.load(file)
+        for path in design["files"] + design["bench"]["files"]:
+            if not os.path.exists(os.path.join(args.sources, path)):
+                raise SystemExit(f"{source} names {path}, which the copy does not hold")
+        with open(os.path.join(args.out, target), "w") as file:
+            json.dump(rebase(design, args.sources), file, indent=2)
+            file.write("\n")
+        print(f"{target}: {len(design['files'])} sources, {len(design['bench']['plusargs'])} runs")
+
+
+if __name__ == "__main__":
+    main()

@@ -41,8 +41,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Power comes from the bench run named workload
 [power]
-workload = "test=workload"
 # Feed points where the chip's bumps would sit: a 40 um micro-bump array over the die, VDD and
 # VSS in a checkerboard, each bump a 16 um pad over the M9 straps of its net, with a point every
 # 2 um along each strap under it. Written by scripts/bump_sources.py from build/flow_top/final.def.

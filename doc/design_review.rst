@@ -67,3 +67,36 @@ Second review
    21 Serious   With 12 tiles and only 64x64 enabled, a pass-one list   A block's second pass starts at least 36 cycles     12-tile simulation outside sign-off
                 comes back after the pass-two launch is due.            after its first, with idle cycles where needed.     (``make twelve``, masked case)
    == ========= ======================================================= =================================================== ============================================
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 changes the score rule by a metal-only ECO. It was reviewed by working the side counts of every shape and mode through the reference model.
+
+.. table::
+
+   == ========= ======================================================= =================================================== ============================================
+   #  Severity  Failing case                                            Fix                                                 Covered by
+   == ========= ======================================================= =================================================== ============================================
+   22 Serious   A first rule of fewer than four points on either side   A mode scores 0 when either side holds fewer than   The model's table of the 31 removed pairs
+                never fires. Side counts depend only on shape and       an eighth of the grid's points (8, 16 or 32), which and its self-check; tile cases at 64, 128
+                mode, and the smallest side that is not empty has 6     removes 31 pairs in ten shapes and at every grid    and 256 points and a top case, in each of
+                points (shapes 4, 5, 9, 10), so the rule equals 1.0's   size.                                               which a removed mode would survive under 1.0
+                empty test on every input and its mutants survive.
+   23 Minor     The spares cannot be rewired as released. Every spare   The ECO clears protection on the spares it uses     The spare-cell check of the 1.1 tile (run
+                and its tie net are dont_touch, and the spare-cell      only, and opens a tie net only while a used input   eco1-1) and its refusal of a used spare left
+                check of the later stages stops on a spare that is not  leaves it. A check of its own holds the unused      on its tie net (``make eco1-spares-bad``)
+                tied.                                                   spares and checks that each used one drives the
+                                                                        function. The ECO writes its stages and views in
+                                                                        its own folder.
+   24 Minor     The all-layer fallback has no free sites, since the     The fallback takes the fill out around new cells    Not needed: the metal-only change closed
+                final stage fills every empty site and the frozen check and puts it back, and the frozen table lists the    (run eco1-1), so the fallback was not run
+                counts removed fill as removed cells.                   fill as an exception with its reason.
+   25 Minor     Separate runs for each release would not meet the       ``make signoff`` rebuilds 1.0, applies the patch    The release run of 1.1 (run rel-3)
+                sign-off rule, which asks for one run with its ECOs and and the ECO, runs all four configurations and the
+                the project's own checks.                               own checks on both releases. ``--release`` follows.
+   26 Minor     Equivalence fails if the RTL forms the test at stage 0, The RTL patch forms the test from the stage-1 count Equivalence of the 1.1 tile in its sign-off
+                because register by register it differs from a netlist  registers into the stage-2 flag register, where    and the proof of ``make eco1-equivalence``
+                that joins it at the stage-2 register, although no      the spare cells join it.
+                output ever differs.
+   == ========= ======================================================= =================================================== ============================================

@@ -136,7 +136,9 @@ For each mode and each grid row, the tile takes the prefix at the crossing, ``P[
 Mean, variance and score
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A mode that leaves either side empty (``na = 0`` or ``nb = 0``) scores 0. Otherwise, for each side, with the 16-bit reciprocal ``R[n] = min(65535, floor(65536 / n))`` for ``n`` from 1 to 256:
+A mode scores 0 when either side holds fewer than an eighth of the unit's grid points, that is when ``8 * na < gw * gh`` or ``8 * nb < gw * gh`` (fewer than 8, 16 or 32 points in grids of 64, 128 or 256). This is the sliver rule of release 1.1. Release 1.0 scored a mode 0 only when a side was empty (``na = 0`` or ``nb = 0``), which the new rule includes. A side that small gives a mean and a variance from a few points at the unit's edge, and such a mode could outscore the modes that split the unit where its content changes. The table below lists the pairs of shape and mode that 1.1 scores 0 and 1.0 did not.
+
+Otherwise, for each side, with the 16-bit reciprocal ``R[n] = min(65535, floor(65536 / n))`` for ``n`` from 1 to 256:
 
 - mean ``m = (sum * R[n]) >> 8``, an unsigned value with 8 fraction bits (at most 65,280),
 - mean square ``e = (sumsq * R[n]) >> 8``, also with 8 fraction bits,
@@ -145,6 +147,50 @@ A mode that leaves either side empty (``na = 0`` or ``nb = 0``) scores 0. Otherw
 Note that the truncated reciprocal leaves a flat side with a small mean error and a variance of up to about 1 (256 in the 8-bit fraction), so a flat unit scores exactly 0 only where its samples round to 0. Both sides carry the same error, so it rarely changes a ranking.
 
 The score is ``min(16,777,215, alpha * |ma - mb| + beta * |va - vb|)``, an unsigned 24-bit value that saturates. ``alpha`` and ``beta`` are unsigned 8-bit values from the configuration in force for the coding unit's CTU.
+
+Side counts depend only on the shape and the mode, so the sliver rule removes a fixed set of 31 pairs, in shapes 2 and 4 to 12. Shapes 0, 1, 3 and 13 keep every mode that 1.0 scored, and no side that is not empty holds fewer than 6 points. The table below is printed by the 1.1 model (``python3 model/gpp_model.py --removed-pairs`` in the patched sources that ``make eco1-sources`` writes to ``build/eco1/src``), and the model's self-check counts it.
+
+.. table:: Modes that release 1.1 no longer scores
+
+   ========== ===== ====== ==== === ===
+   Shape      Grid  Points Mode na  nb
+   ========== ===== ====== ==== === ===
+   2 (16x8)   16x8  128    13   15  113
+   2 (16x8)   16x8  128    46   113 15
+   4 (8x32)   4x16  64     23   6   58
+   4 (8x32)   4x16  64     27   6   58
+   4 (8x32)   4x16  64     31   6   58
+   5 (32x8)   16x4  64     5    7   57
+   5 (32x8)   16x4  64     13   6   58
+   5 (32x8)   16x4  64     23   6   58
+   5 (32x8)   16x4  64     27   6   58
+   5 (32x8)   16x4  64     31   6   58
+   5 (32x8)   16x4  64     35   7   57
+   5 (32x8)   16x4  64     46   58  6
+   6 (16x32)  8x16  128    23   12  116
+   6 (16x32)  8x16  128    27   15  113
+   7 (32x16)  16x8  128    5    14  114
+   7 (32x16)  16x8  128    13   15  113
+   7 (32x16)  16x8  128    27   15  113
+   7 (32x16)  16x8  128    31   12  116
+   7 (32x16)  16x8  128    35   14  114
+   7 (32x16)  16x8  128    46   113 15
+   8 (32x32)  16x16 256    23   30  226
+   9 (16x64)  4x16  64     27   6   58
+   10 (64x16) 16x4  64     13   6   58
+   10 (64x16) 16x4  64     27   6   58
+   10 (64x16) 16x4  64     35   7   57
+   10 (64x16) 16x4  64     46   58  6
+   11 (32x64) 8x16  128    27   15  113
+   12 (64x32) 16x8  128    13   15  113
+   12 (64x32) 16x8  128    27   15  113
+   12 (64x32) 16x8  128    35   14  114
+   12 (64x32) 16x8  128    46   113 15
+   ========== ===== ====== ==== === ===
+
+A unit whose modes all score 0 keeps two valid entries of score 0, the lower modes first, as in 1.0.
+
+The tile forms the test one stage after the empty-side flag, from the two count registers of score stage 1 (``count_a1`` and ``count_b1``, where a count of 256 is held as 0 and happens only with the other side empty), and joins it into the flag's stage-2 register. The test reads no shape. Where one side is below an eighth, the other side's count alone tells the grid size, so side ``a`` is a sliver exactly when ``na < 8``, or ``na < 16`` with ``nb >= 64``, or ``na < 32`` with ``nb >= 192``, and side ``b`` likewise. For example, mode 23 of shape 8 (a 16x16 grid) has ``na = 30`` and ``nb = 226``, so side ``a`` is a sliver, while a side of 30 points in a 128-point grid has ``nb = 98`` and is not. In release 1.1 this logic is built from spare cells of the 1.0 layout (see the integration notes).
 
 Best-two list
 ~~~~~~~~~~~~~
@@ -256,6 +302,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Each level carries about 1% of its cells as spares for a metal-only change. They come in clusters of eight LVT gates (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and AO22x1) with one TIELOx1 that ties every input low, and their outputs are left open. After global placement the clusters are put at evenly spaced points along the placed logic, so that they follow where the function's cells are (19 clusters in a tile, 43 in the top's column). They are then legalized with the rest, fixed and marked dont_touch, and every later stage checks that they are still there as placed.
+
+Release 1.1 uses eleven of each tile's spares in three clusters for the sliver test, which leaves 160 (run eco1-1).
 
 There are no spare flops. A spare register would either hang on the clock tree, where a dont_touch flop stops the tree builder, or stand unclocked, which the flow's constraint guard and the sign-off timing refuse. It would also have to join the scan chains or be left out of them, and both change the chain lengths that the scan shift check holds.
 

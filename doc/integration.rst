@@ -80,27 +80,70 @@ Reset
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh, with M8 straps of 1.2 um every 5.4 um and M9 straps of 1.6 um every 10.8 um for each supply. The IR analysis assumed the core's bumps on a 40 um checkerboard over the M9 straps, each feeding a 16 um pad, at 143.6 mW for the block with the memories at their stated power. The drop was 1.37% of the supply against the top's share of 2.2% (run top-s3), and 0.20% inside a tile against its 0.8% (run tile-s3). The worst drop sits at the north-west corner of the column, 16 um beyond the last row of bumps. A coarser bump pitch raises the top's drop quickly (2.4% and 3.9% at 50 um in an earlier grid), so the core's bump plan must give the block at least this density.
+The top's grid ends in an M8 and M9 mesh, with M8 straps of 1.2 um every 5.4 um and M9 straps of 1.6 um every 10.8 um for each supply. The IR analysis assumed the core's bumps on a 40 um checkerboard over the M9 straps, each feeding a 16 um pad, at the block's 143.6 mW on the workload at TT (run top-s3). The drop was 1.37% of the supply against the top's share of 2.2%, and 0.20% inside a tile against its 0.8% (run tile-s3).
+
+The 143.6 mW counts each memory twice, at the kit's Liberty power and again at the stated estimate, which the sign-off configuration adds to each instance:
+
+.. table:: Power of the block on the workload at TT, mW (run top-s3)
+
+   ================================================= =======
+   Part                                              Power
+   ================================================= =======
+   Tiles, 16 at 4.12                                 65.9
+   Memories, the kit's Liberty (clock pin, leakage)  29.7
+   Memories, stated estimates (4 x 4.0, 2 x 2.5,     25.0
+   4 x 1.0)
+   Top registers                                     12.5
+   Top clock tree (494 buffers, 40 clock gates)      5.7
+   Top other logic                                   4.8
+   Total                                             143.6
+   ================================================= =======
+
+Taken at the stated figures alone, the block draws about 114 mW. The worst drop lies in the memory column, whose current comes from the top's own 77.7 mW, so the double count makes the drop pessimistic by about half a point of the supply (roughly 0.84% in place of 1.37% on VSS, an estimate scaled from the current share and not a run). The worst drop sits at the north-west corner of the column, 16 um beyond the last row of bumps. A coarser bump pitch raises the top's drop quickly (2.4% and 3.9% at 50 um in an earlier grid), so the core's bump plan must give the block at least this density.
 
 Estimates
 ---------
 
-The memory macros have a typical timing view only. Paths through them are derated by 10% at every corner, and their power is the stated estimate. Figures that depend on them are marked as estimates in the run records.
+The memory macros have a typical timing view only. Paths through them are derated by 10% at every corner, and their power is the kit's Liberty figure with the stated estimate added (see Power). Figures that depend on them are marked as estimates in the run records.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the score: a mode scores 0 when either side holds fewer than an eighth of the unit's grid points, where 1.0 scored it 0 only when a side was empty (see the specification, section Mean, variance and score). Ports, pins, timing budgets, the schedule and the throughput are 1.0's, so a core that integrated 1.0 takes 1.1 without a change on its side. What changes for the integrator is the content of the tile:
+
+.. table::
+
+   ================================= ===================================================================
+   View                              In release 1.1
+   ================================= ===================================================================
+   Tile LEF                          1.0's, byte for byte (``make eco1-lef-compare``)
+   Tile Liberty at SS, TT and FF     New, written from the changed layout, one corner a session. The
+                                     change lies inside the score stage, away from every port path
+   Tile netlist, SPEF and GDS        New: eleven spare cells now drive the sliver test, and 29 nets
+                                     carry new wires
+   Top LEF, netlist, SPEF and SDCs   1.0's, since the top's own logic and layout did not change
+   Top Liberty at SS and FF          New, written with the 1.1 tile views
+   Top GDS                           New, 1.0's layout with the 1.1 tiles merged in
+   Flat timing reports               New, from the 1.1 tile netlist and parasitics
+   ================================= ===================================================================
+
+The change was made as a metal-only ECO on 1.0's routed tile, so that placement, clock tree, power grid and the tile's abstract stay as released. The committed sources are 1.0's, and ``make`` still rebuilds 1.0's databases and hand-off. The 1.1 changes to the RTL, the model, the cases and the benches are ``eco/eco1.patch``, which ``make eco1-sources`` applies to a copy in ``build/eco1/src``. ``make handoff-eco1`` gathers the 1.1 hand-off in ``build/eco1/handoff``, and ``make handoff`` the 1.0 one in ``build/handoff``, as before.
 
 Metal-only ECO
 --------------
 
-Both levels are released ready for a change in the metal layers alone. Each carries spare gates, about 1% of its cells, in clusters of eight (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and AO22x1) with one TIELOx1 that holds their inputs low: 19 clusters in each tile and 43 in the top's column. The clusters follow the placed logic, are fixed and dont_touch, and every stage after placement checks that they are still there as placed. The specification's cell table gives their count and area.
+Both levels carry spare gates, about 1% of their cells, in clusters of eight (INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and AO22x1) with one TIELOx1 that holds their inputs low: 19 clusters in each tile and 43 in the top's column. The clusters follow the placed logic, are fixed and dont_touch, and every stage after placement checks that they are still there as placed. The specification's cell table gives their count and area.
 
-A metal-only change starts from the routed database of the level before fill (``eco.odb``, the output of the post-route ECO stage), so that the final stage can place the fill again. Since no cell moves, the fill comes out the same. The change is a script on that database, run by make as a stage of its own ahead of the final stage:
+Release 1.1 is the first such change (run eco1-1). Its stage, ``flow/tile/eco1.tcl``, runs on 1.0's final tile, fill included, since no cell moves and the fill can stay where it is:
 
-1. Read ``eco.odb`` and its extracted wires (``scripts/write_spef.tcl`` writes them), with the level's SDC.
-2. Lift dont_touch from the chosen spares and their tie nets, start an incremental global route, then reconnect the pins of the logic to change and of the chosen spare cells: take the spare's input off its cluster's ``spare_N_low`` tie net and onto the new signal, and its output onto the net it must drive. Choose spares near the logic they replace, since their place is fixed.
-3. Destroy the wires of every net whose pins changed, end the incremental global route, and run the detailed router, which keeps the other wires as they are.
-4. Run the final stage as usual (fill, DRC, extraction) and rebuild the level's views and GDS.
+1. Read the database with the tile's SDC, and find by name the registers whose outputs the change reads and the register whose input it changes.
+2. Take for each group of new gates the nearest spare cluster to the pins that the group reads, clear dont_touch on the used spares only, and open each cluster's tie net only while a used input leaves it.
+3. Start an incremental global route, connect the spares' inputs to the signal nets and their outputs to new nets, and move the changed register's input to the last gate.
+4. Destroy the wires of every net whose pins changed, end the incremental global route and run the detailed router. It may move a few neighbouring wires to clear spacing (four in 1.1).
+5. Check placement, supplies, antennas and DRC, hold the unused spares to their ties and check that every used one drives the function, then write the database, DEF and netlist, and extract.
 
-The spare-cell check of the later stages holds every spare to its tie, so it refuses a used spare as it stands. The change must rename each spare that it uses (``eco_`` in place of ``spare_``) and give the check the number of spares left, which the check does not take yet. No metal-only change has been made on the released layouts.
+The change is checked against the new RTL: synthesis of the patched RTL gives the reference, sign-off's equivalence check and the equivalence checker (``make eco1-equivalence``) prove the changed netlist against it, and the level's whole sign-off runs again with a ``[frozen]`` table whose start is 1.0's final DEF. It holds ports, clock tree, placement, base layers, pins, pin order and outline unchanged, and the goals hold the counts of added, removed, resized and moved cells at 0 and of rerouted nets at 29. A change in the tile is a change in all 16 copies, so the top's sign-off, its views and the flat timing ran again with the 1.1 tile views. The top's own layout is 1.0's, and its configuration freezes all of it.
 
-The change itself is checked against the new RTL: synthesis of the changed RTL gives the reference, and the equivalence checker proves the changed layout's netlist against it. Then the level's whole sign-off runs again with a ``[frozen]`` table that names the database the change started from, so that sign-off can show that only the named cells and nets moved. Every check of a normal release must pass again, and on top of them the own checks of the routed level (flat timing, matched pins, cell shares, outline and the scan shift through every chain). A change in a tile is a change in all 16 copies, so the top's views, its flat timing and its sign-off run again as well.
+If a later change cannot close timing on spares, the plan is an all-layer ECO on the same database: the fill is taken out around the new cells and put back after, no other cell moves, and the ``[frozen]`` table lists the fill as an exception with its reason.
 
 The post-route ECO stage (``eco.tcl`` at each level) is separate from such a change. It reads the routed database with the extracted wires, reports what it examined (setup at SS, hold at FF, and the slew, capacitance and fanout limits), and repairs only where those reports miss. It locks the cells that the repair left alone while it legalizes the new and resized ones, and routes again only the nets on their pins. On the released layouts it found nothing to repair, so its output is the routed database unchanged.

@@ -26,4 +26,7 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    ir-base    b5c4048 gpp_top   IR only     n/a     n/a      n/a     75 (grt)   0     n/a       top-s3.rst
    top-s3     4c24b81 gpp_top   sign-off    +32.6   0        +7.4    0          0     7,222     top-s3.rst
    rel-2      981cf2b both      release 1.0 +32.6   0        +6.3    0          0     n/a       rel-2.rst
+   ir-base-t  b5c4048 gpp_top   IR only     n/a     n/a      n/a     n/a        n/a   n/a       top-s3.rst
+   eco1-1     d619809 gpp_tile  ECO 1.1     +47.4   0        +6.3    0          0     2,858     eco1-1.rst
+   top-e1     9c3fd45 gpp_top   sign-off    +32.6   0        +7.4    0          0     7,222     eco1-1.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================

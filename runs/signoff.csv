@@ -11,6 +11,18 @@ gpp_tile,setup_slack_ns,0.047397
 gpp_tile,synth_cells,15330
 gpp_tile,timed_endpoints,15584
 gpp_tile,wire_length_um,113316
+gpp_tile_eco1,cell_area_um2,2858.47
+gpp_tile_eco1,core_area_um2,4435.24
+gpp_tile_eco1,die_area_um2,4814.76
+gpp_tile_eco1,excepted_endpoints,0
+gpp_tile_eco1,exceptions,1
+gpp_tile_eco1,hold_slack_ns,0.006289
+gpp_tile_eco1,period_ns,0.952
+gpp_tile_eco1,power_mw,4.12052
+gpp_tile_eco1,setup_slack_ns,0.047365
+gpp_tile_eco1,synth_cells,15369
+gpp_tile_eco1,timed_endpoints,15584
+gpp_tile_eco1,wire_length_um,113564
 gpp_top,bench_cycles_per_ctu,7168
 gpp_top,cell_area_um2,7221.81
 gpp_top,core_area_um2,137496
@@ -25,3 +37,17 @@ gpp_top,setup_slack_ns,0.032644
 gpp_top,synth_cells,34706
 gpp_top,timed_endpoints,62488
 gpp_top,wire_length_um,585823
+gpp_top_eco1,bench_cycles_per_ctu,7168
+gpp_top_eco1,cell_area_um2,7221.81
+gpp_top_eco1,core_area_um2,137496
+gpp_top_eco1,die_area_um2,140005
+gpp_top_eco1,excepted_endpoints,4
+gpp_top_eco1,exceptions,3
+gpp_top_eco1,hold_slack_ns,0.007384
+gpp_top_eco1,max_delays_ns,8.952
+gpp_top_eco1,period_ns,0.952
+gpp_top_eco1,power_mw,143.592
+gpp_top_eco1,setup_slack_ns,0.032644
+gpp_top_eco1,synth_cells,34706
+gpp_top_eco1,timed_endpoints,62488
+gpp_top_eco1,wire_length_um,585823

@@ -44,7 +44,7 @@ The stage destroyed the wires of 25 nets: the eleven new outputs, the ten count 
    Flat setup / hold, reg to reg (sta)  +27.7 / +6.4  +27.65 / +6.39 ps
    ==================================== ============= =============
 
-Sign-off of the 1.1 tile (``signoff/gpp_tile_eco1.toml``) passed every check but the record on its first run, which had no row yet for the new configuration, and the run with ``--record`` wrote it. The frozen check passed its seven items (ports, clock tree, placement, base layers, pins, pin order, outline), and the goals hold the counts above. The metal-only change closed timing by a wide margin, so the all-layer fallback was not needed and was not run.
+Sign-off of the 1.1 tile (``signoff/gpp_tile_eco1.toml``) passed every check but the record on its first run, which had no row yet for the new configuration. The run with ``--record`` wrote the row, and the next whole run gave ``SIGNOFF PASS gpp_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults``. The frozen check passed its seven items (ports, clock tree, placement, base layers, pins, pin order, outline), and the goals hold the counts above. The metal-only change closed timing by a wide margin, so the all-layer fallback was not needed and was not run.
 
 The project's own checks ran on 1.1 with the 1.0 top (``make eco1-checks``, 7.4 minutes): flat timing across the array at SS and FF in OpenSTA with the 1.1 tile netlist and parasitics, skew (27.5 ps SS, 32.3 ps FF), matched pins, cell shares, outline and the scan shift through every chain, each with its refused bad copy. The four-state check and the 12-tile simulation ran on the patched sources, the latter with the sliver case after the masked one.
 

@@ -18,7 +18,7 @@ First review
                 and lose read data after an idle cycle, so a reused     for sign-off. Wrappers with a stalling reader       bank reused) and ``backpressure``
                 bank reads back as the OR of two CTUs.                  hold the read data.
    3  Serious   One configuration register scored CTU 0 with CTU 1's    Configuration stored with each source bank and      Bench run ``config``
-                values, and tiles switched at the stream position.     carried with every row of a coding unit. The mask
+                values, and tiles switched mid-stream.                  carried with every row of a coding unit. The mask
                 The mask reached no unit.                               removes units from walk, predictions and results.
    4  Serious   The builder of CTU k+1 wrote pair B while the           The builder starts only when walk k has ended.      Bench run ``workload``; owner assertions in
                 sequencer still read it.                                                                                    the top
@@ -96,7 +96,7 @@ The plan for release 1.1 changes the score rule by a metal-only ECO. It was revi
                 sign-off rule, which asks for one run with its ECOs and and the ECO, runs all four configurations and the
                 the project's own checks.                               own checks on both releases. ``--release`` follows.
    26 Minor     Equivalence fails if the RTL forms the test at stage 0, The RTL patch forms the test from the stage-1 count Equivalence of the 1.1 tile in its sign-off
-                because register by register it differs from a netlist  registers into the stage-2 flag register, where    and the proof of ``make eco1-equivalence``
-                that joins it at the stage-2 register, although no      the spare cells join it.
+                because register by register it differs from a netlist  registers into the stage-2 flag register, where the and the proof of ``make eco1-equivalence``
+                that joins it at the stage-2 register, although no      spare cells join it.
                 output ever differs.
    == ========= ======================================================= =================================================== ============================================

@@ -127,7 +127,30 @@ Release 1.1 changes one rule of the score: a mode scores 0 when either side hold
    Flat timing reports               New, from the 1.1 tile netlist and parasitics
    ================================= ===================================================================
 
-The change was made as a metal-only ECO on 1.0's routed tile, so that placement, clock tree, power grid and the tile's abstract stay as released. The committed sources are 1.0's, and ``make`` still rebuilds 1.0's databases and hand-off. The 1.1 changes to the RTL, the model, the cases and the benches are ``eco/eco1.patch``, which ``make eco1-sources`` applies to a copy in ``build/eco1/src``. ``make handoff-eco1`` gathers the 1.1 hand-off in ``build/eco1/handoff``, and ``make handoff`` the 1.0 one in ``build/handoff``, as before.
+``make handoff-eco1`` gathers the 1.1 hand-off in ``build/eco1/handoff``, with the same file names as 1.0's folder and the tile's GDS besides. Every file comes from the release checkout of run rel-3, commit 189fcab:
+
+.. table::
+
+   ================================ ===================================================== ==============
+   Files                            Source                                                Run and commit
+   ================================ ===================================================== ==============
+   ``gpp_tile.lef``                 The 1.1 tile, equal to 1.0's                          rel-3 189fcab
+   ``gpp_tile_ss.lib``,             The 1.1 tile, one corner a session                    rel-3 189fcab
+   ``gpp_tile_tt.lib``,
+   ``gpp_tile_ff.lib``
+   ``gpp_tile.v``,                  The 1.1 tile's routed netlist, parasitics and GDS     rel-3 189fcab
+   ``gpp_tile.spef``,
+   ``gpp_tile.gds``
+   ``gpp_top_ss.lib``,              The top with the 1.1 tile views                       rel-3 189fcab
+   ``gpp_top_ff.lib``
+   ``gpp_top.gds``                  1.0's top layout with the 1.1 tiles merged in         rel-3 189fcab
+   ``timing/*``                     Flat timing with the 1.1 tile netlist and SPEF        rel-3 189fcab
+   ``gpp_top.lef``, ``gpp_top.v``   1.0's files, rebuilt in the same checkout             rel-3 189fcab
+   ``gpp_top.spef``, flat copies,
+   ``*.sdc``
+   ================================ ===================================================== ==============
+
+The change was made as a metal-only ECO on 1.0's routed tile, so that placement, clock tree, power grid and the tile's abstract stay as released. The committed sources are 1.0's, and ``make`` still rebuilds 1.0's databases and hand-off. The 1.1 changes to the RTL, the model, the cases and the benches are ``eco/eco1.patch``, which ``make eco1-sources`` applies to a copy in ``build/eco1/src``. ``make handoff`` still gathers the 1.0 hand-off in ``build/handoff``, as before.
 
 Metal-only ECO
 --------------

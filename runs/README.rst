@@ -29,4 +29,5 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    ir-base-t  b5c4048 gpp_top   IR only     n/a     n/a      n/a     n/a        n/a   n/a       top-s3.rst
    eco1-1     d619809 gpp_tile  ECO 1.1     +47.4   0        +6.3    0          0     2,858     eco1-1.rst
    top-e1     9c3fd45 gpp_top   sign-off    +32.6   0        +7.4    0          0     7,222     eco1-1.rst
+   rel-3      189fcab both      release 1.1 +32.6   0        +6.3    0          0     n/a       rel-3.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================

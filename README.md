@@ -54,7 +54,7 @@ The test command is
 
     make ci
 
-which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, and for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations on the patched sources. It ends with a line `N passed, N failed`. Its 17 steps passed in a clean clone in 29 minutes while a sign-off run shared the machine (the 13 steps of 1.0 took under ten minutes alone). CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
+which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, and for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations on the patched sources. It ends with a line `N passed, N failed`. Its 17 steps passed in a clean clone in 16 minutes on this machine. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
 
 `make signoff` rebuilds every level of 1.0 from the sources to GDS, runs the whole sign-off of the tile and then the top, and the own checks (`make checks check-bad xcheck twelve`). It then makes the 1.1 sources (`make eco1-sources`), runs the ECO on 1.0's tile, signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). `make handoff` gathers the 1.0 hand-off in `build/handoff`, and `make handoff-eco1` the 1.1 hand-off in `build/eco1/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make model` (regenerates `tests/cases`), `make doc-images`.
 

@@ -639,9 +639,9 @@ Port buffers, clock tree and sizing
 
 The plan was to leave the tile's inputs without port buffers, since each is driven by the neighbour's output register and buffer across the abutment, and to buffer only an input whose load or hop needs it. The first layouts did so (runs lp-tile-p1 and lp-tile-1). It saved nothing: the 0.105 mW of the input buffers came back as hold cells on the inputs of the gated registers, whose clocks arrive about 20 ps after the mean that the input budget is taken against, and as repair buffers, and the total moved by 0.01 mW. It also raised the inputs' pin capacitance from at most 1.2 fF to 11.5 fF, the wire to the register and its hold cells, over the 5 fF that the neighbour's output budget assumes. Sign-off's port check wanted a buffer on the inputs that reach logic as well. Every input therefore keeps the stock buffer, as in 1.1, and the outputs keep theirs. Hold at the hop is judged flat at FF, as in 1.x.
 
-The tile's free tree now reaches only the clock gates, the port registers and a few control flops, about 110 sinks. It is built from BUFx4 and BUFx8 with a BUFx8 root, leaf clusters of up to 30 sinks within 50 um and a softer slew aim (``release_12.tcl``), which cut its buffer area by 38% at the same skew as the stock tree (36.6 against 36.3 ps at placement). The gates sit among their flops, so the gated branches hold their own leaf buffers.
+The tile's free tree now reaches only the clock gates, the port registers and a few control flops, about 110 sinks. A tree built for power (BUFx4 and BUFx8 with a BUFx8 root, leaf clusters of up to 30 sinks within 50 um and a softer slew aim) cut its buffer area by 38% and drew 0.05 mW less at SS, but it spread the registers' late arrivals over 18.5 ps against the stock tree's 8.9 ps on the same placement, and the routed tile missed the own 40 ps bar on skew inside the level, early to late, at 47.5 ps (run lp-top-1). Release 1.2 therefore keeps the stock tree of 1.x. The gates sit among their flops, so the gated branches hold their own leaf buffers.
 
-After routing, the ECO stage sizes down cells whose output has at least 120 ps of setup slack and 15 ps of hold slack to the next smaller drive of the same function and flavour (``size_down`` in ``flow/common.tcl``), keeps setup at the margin, repairs hold at FF if that fell, and routes the changed nets again. The resizer's own power recovery took every round back a few picoseconds under its margin, so the stage uses the flow's own procedure.
+After routing, the ECO stage sizes down cells whose output has at least 120 ps of setup slack and 15 ps of hold slack to the next smaller drive of the same function and flavour (``size_down`` in ``flow/common.tcl``), keeps setup at the margin, repairs hold at FF if that fell, and routes the changed nets again. The resizer's own power recovery took every round back a few picoseconds under its margin, so the stage uses the flow's own procedure. A smaller drive is taken only where none of its inputs has a larger capacitance: in the kit, XOR2x1 and XNOR2x1 load their drivers with 1.47 fF against 0.80 fF for the x2, so the first version of the stage, which swapped 183 of them, slowed the paths into them (setup from +23.1 to -0.8 ps in the tile) and added switched capacitance. The paths that then miss the margin take back the swaps on their own cells and on the cells that drive them, two levels deep, since the timer carries the slowest input edge of a cell to its output.
 
 At the top the clock balance that joins the register trees to the tiles' tree may take back a delay buffer that turns the gap between their means over to a wider one (``clock_balance_best``). The gated register trees route about 18 ps earlier against the tiles than the tree step estimates, and the first layout, which stopped at a gap of 13.5 ps, reached 31.8 ps after routing, over the 30 ps bar of the flat check.
 

@@ -9,11 +9,28 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
      input  logic         in_valid,
      input  logic [7:0]   in_addr,
      input  logic [127:0] in_samples,
-@@ -31,12 +32,32 @@
+@@ -19,7 +20,11 @@
+     endfunction
+ 
+     logic [2:0] valid_q;
+-    logic [7:0] addr_q [3];
++    // One register a stage, not an array: each stage has its own gated clock, and an array
++    // written from several clocks reads as a memory that no clock of its own can map.
++    logic [7:0] addr0_q;
++    logic [7:0] addr1_q;
++    logic [7:0] addr2_q;
+ 
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+@@ -31,13 +36,33 @@
          end
      end
  
 -    always_ff @(posedge clk) begin
+-        addr_q[0] <= in_addr;
+-        addr_q[1] <= addr_q[0];
+-        addr_q[2] <= addr_q[1];
+-        out_addr <= addr_q[2];
 +    // Each stage loads with the valid that its own valid register takes
 +    logic [3:0] stage_load;
 +    logic [3:0] stage_clk;
@@ -27,24 +44,24 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
 +            .test_en (scan_en),
 +            .gclk    (stage_clk[s])
 +        );
-+    end
-+
+     end
+ 
 +    always_ff @(posedge stage_clk[0])
-         addr_q[0] <= in_addr;
++        addr0_q <= in_addr;
 +
 +    always_ff @(posedge stage_clk[1])
-         addr_q[1] <= addr_q[0];
++        addr1_q <= addr0_q;
 +
 +    always_ff @(posedge stage_clk[2])
-         addr_q[2] <= addr_q[1];
++        addr2_q <= addr1_q;
 +
 +    always_ff @(posedge stage_clk[3])
-         out_addr <= addr_q[2];
--    end
- 
++        out_addr <= addr2_q;
++
      // Squares
      // Bit 1 of a square is always 0 and bit 0 is the sample's own bit 0, so only the
-@@ -45,7 +66,7 @@
+     // bits from 2 up are kept.
+@@ -45,7 +70,7 @@
      logic [13:0] square_high_q [16];
      logic [15:0] square_q [16];
  
@@ -53,7 +70,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
          for (int i = 0; i < 16; i++) begin
              sample_q[i] <= in_samples[8*i +: 8];
              square_high_q[i] <= 14'((16'(in_samples[8*i +: 8]) * 16'(in_samples[8*i +: 8])) >> 2);
-@@ -67,7 +88,7 @@
+@@ -67,7 +92,7 @@
      logic [7:0]  one_p_q [4];
      logic [13:0] one_q_high_q [4];
  
@@ -62,7 +79,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
          for (int g = 0; g < 4; g++) begin
              one_p_q[g] <= sample_q[4*g];
              one_q_high_q[g] <= square_high_q[4*g];
-@@ -98,7 +119,7 @@
+@@ -98,7 +123,7 @@
      logic [18:0] offset_q2_q;
      logic [19:0] offset_q3_q;
  
@@ -71,7 +88,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
          inner_one_p_q <= one_p_q;
          inner_two_p_q <= two_p_q;
          inner_three_p_q <= three_p_q;
-@@ -150,7 +171,7 @@
+@@ -150,7 +175,7 @@
  
          logic [P_BITS-1:0] p_q;
  
@@ -80,7 +97,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
              p_q <= P_BITS'(offset_p[i / 4] + inner_p[i]);
          end
  
-@@ -159,7 +180,7 @@
+@@ -159,7 +184,7 @@
          if (i == 0) begin : g_square
              logic [13:0] q_high_q;
  
@@ -89,7 +106,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
                  q_high_q <= inner_one_q_q[0];
              end
  
-@@ -167,7 +188,7 @@
+@@ -167,7 +192,7 @@
          end else begin : g_sum
              logic [Q_BITS-1:0] q_q;
  
@@ -98,7 +115,7 @@ diff -ru a/rtl/builder_prefix.sv b/rtl/builder_prefix.sv
                  q_q <= Q_BITS'(offset_q[i / 4] + inner_q[i]);
              end
  
-@@ -175,4 +196,10 @@
+@@ -175,4 +200,10 @@
          end
      end
  

@@ -617,7 +617,8 @@ proc eco_round {from to repair} {
 # Power recovery by sizing
 # Cells whose output has at least min_setup ps of setup slack and min_hold ps of hold slack take
 # the next smaller drive of their own function and flavour. Swaps on the paths that then miss the
-# margin, or the slack before the swaps where that was less, are taken back, worst path first.
+# margin, or the slack before the swaps where that was less, or on the cells that drive those
+# paths' cells, are taken back, worst paths first.
 proc smaller_masters {} {
     set barred $::dont_use
     if {[info exists ::place_dont_use]} { lappend barred {*}$::place_dont_use }
@@ -633,14 +634,63 @@ proc smaller_masters {} {
             if {!$skip} { dict lappend families $base$suffix/$flavour [list $drive $name] }
         }
     }
+    # A smaller drive is taken only where no input of it loads its driver more: in ASAP7 the x1
+    # of some functions has the larger gates (XOR2x1 1.47 fF on A against XOR2x2's 0.80), which
+    # slows the path into it and draws more power, not less.
     set smaller [dict create]
     dict for {family members} $families {
         set members [lsort -integer -index 0 $members]
         for {set i 1} {$i < [llength $members]} {incr i} {
-            dict set smaller [lindex $members $i 1] [lindex $members [expr {$i - 1}] 1]
+            set big [lindex $members $i 1]
+            set small [lindex $members [expr {$i - 1}] 1]
+            if {[input_caps_at_most $small $big]} {
+                dict set smaller $big $small
+            }
         }
     }
     return $smaller
+}
+
+proc input_caps_at_most {small big} {
+    set small_cell [lindex [get_lib_cells */$small] 0]
+    set big_cell [lindex [get_lib_cells */$big] 0]
+    if {$small_cell eq "" || $big_cell eq ""} { return 0 }
+    set big_caps [dict create]
+    foreach pin [get_lib_pins -of_objects $big_cell] {
+        dict set big_caps [get_property $pin name] [get_property $pin capacitance]
+    }
+    foreach pin [get_lib_pins -of_objects $small_cell] {
+        if {[get_property $pin direction] ne "input"} continue
+        set name [get_property $pin name]
+        if {![dict exists $big_caps $name] || [get_property $pin capacitance] > [dict get $big_caps $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A cell on a path and the cells that drive its inputs, levels deep. A smaller cell off the path
+# slows the path too: the timer carries the slowest input edge of a cell to its output, so a
+# softer edge on any input of a cell on the path reaches the path's own arcs.
+proc slew_fanin {instance levels} {
+    set cells [list [get_full_name $instance]]
+    set front [list $instance]
+    for {set level 0} {$level < $levels} {incr level} {
+        set next {}
+        foreach inst $front {
+            foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $input]
+                if {$net eq ""} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set owner [get_property $driver instance]
+                    lappend cells [get_full_name $owner]
+                    lappend next $owner
+                }
+            }
+        }
+        set front $next
+    }
+    lsort -unique $cells
 }
 
 proc size_down {min_setup min_hold margin} {
@@ -679,8 +729,9 @@ proc size_down {min_setup min_hold margin} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
-                set cell [get_full_name [get_property $pin instance]]
-                if {[dict exists $swapped $cell]} { lappend back $cell }
+                foreach cell [slew_fanin [get_property $pin instance] 2] {
+                    if {[dict exists $swapped $cell]} { lappend back $cell }
+                }
             }
         }
         if {![llength $back]} break

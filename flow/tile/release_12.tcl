@@ -14,12 +14,10 @@ set core_area {1.35 1.35 54.0 85.59}
 # 0.01 mW (runs lp-tile-p1 and lp-tile-1).
 
 # Clock tree
-# The free tree reaches only the clock gates, the port registers and a few control flops, so it
-# is built for power: smaller cells, larger leaf clusters and a softer slew aim. Its skew stays
-# that of the stock tree (36.6 against 36.3 ps at placement, all corners and edges).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_root_buffer BUFx8_ASAP7_75t_L
-set clock_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 50 -load_ratio 0.8}
+# The stock free tree of settings.tcl. A tree built for power (BUFx4 and BUFx8, leaf clusters of
+# 30 within 50 um, load ratio 0.8) drew 0.05 mW less at SS but spread the registers' late
+# arrivals over 18.5 ps against 8.9 (trial trees on the placed tile), and the routed tile then
+# missed the own 40 ps bar on skew inside the level, early to late, at 47.5 ps (run lp-top-1).
 
 # Post-route power recovery
 # Cells with at least power_size_setup ps of setup slack at their output and power_size_hold ps of

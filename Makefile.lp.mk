@@ -76,6 +76,9 @@ LP_TOP_VARS = GPP_RELEASE=1.2 TOP_BUILD=$(LP_TOP) TOP_RTL="$(LP_TOP_RTL)" \
 lp-tile-%: $(LP)/sources.done
 	$(MAKE) --no-print-directory tile-$* $(LP_TILE_VARS)
 
+# The floorplan check holds the 1.2 tile to 1.0's placed tile
+lp-tile-check lp-tile-check-bad: $(TILE_BUILD)/place.def
+
 lp-top-%: $(LP)/sources.done
 	$(MAKE) --no-print-directory top-$* $(LP_TOP_VARS)
 

@@ -195,19 +195,20 @@ The plan for release 1.2 recovers power in release 1.1's function at 952 ps on 1
                 That bench drives random values on the tile's data      top's bench at its busiest instance, 1.1 first the  and its top with every tile at the busiest
                 inputs in idle cycles (72% of its workload), which the  same way, and the goals are set from that baseline: (run lp-base-1); the goals of
                 array never does. In place 1.1's tile draws 3.04 to     tile at most 2.90 mW, top at most 122 mW.           ``gpp_tile_lp`` and ``gpp_top_lp`` (runs
-                3.12 mW against 4.12 mW on its own bench.                                                                   lp-tile-2, lp-top-1)
+                3.12 mW against 4.12 mW on its own bench.                                                                   lp-tile-3, lp-top-2)
    39 Serious   An enable taken from the readers' valid loads a cycle   Each enable is the valid that arrives with the      The top bench on the 1.2 RTL (runs
-                late. For the tile's control word that valid rises at   register's data, the signal that the stage's own    lp-tile-2, lp-top-1), the RTL assertions on
+                late. For the tile's control word that valid rises at   register's data, the signal that the stage's own    lp-tile-3, lp-top-2), the RTL assertions on
                 the edge that should load row A's fields, so every      valid register loads from. An enable from an input  every bench run (``make lp-assertions``)
                 control word would move one row late. The sequencer's   pin is timed to the gate's latch.                   and each group's assertion firing on its
                 returned list has the same fault.                                                                           enable delayed a cycle (``make
                                                                                                                             lp-assertions-bad``, 15 of 15)
    40 Serious   Gated port registers make mutants that the locked bench Registers that drive a port of the tile or the top  The mutant check of both 1.2
-                cannot catch, since it compares those fields only while stay as in 1.1. A new internal enable whose extra   configurations (runs lp-tile-2, lp-top-1)
+                cannot catch, since it compares those fields only while stay as in 1.1. A new internal enable whose extra   configurations (runs lp-tile-3, lp-top-2)
                 their valid is high.                                    loads nothing uses is proved harmless by the check,
                                                                         and an undecided one is listed as a survivor.
    41 Minor     The power classes did not sum to the total.             Classes and units are taken from sign-off's         ``scripts/power_table.py`` on every power
-                                                                        instance table, so that each sums to the total.     run, and the record of run lp-top-1
+                                                                        instance table, so that each sums to the total.     run, and the records of runs lp-tile-3 and
+                                                                                                                            lp-top-2
    42 Minor     CI has no room for 1.2's steps, since it took 29.6 of   CI's aim moves to 40 minutes, within the 180-minute CI's time in the README
                 its 30 minutes.                                         limit.
    == ========= ======================================================= =================================================== ============================================

@@ -240,10 +240,11 @@ Release 1.2 is release 1.1's function at 952 ps with its power recovered (see th
    Tile LEF                          1.0's, byte for byte (``make lp-lef-compare``)
    Tile Liberty at SS, TT and FF     New, from the new layout, one corner a session. The inputs keep
                                      their port buffers, so their pin capacitance stays at 0.45 to
-                                     1.21 fF (1.1: 0.45 to 1.18). The clock pin reads 5.58 fF, against
-                                     4.21 in 1.1, since the tile's tree now starts at a BUFx8.
-   Tile netlist, SPEF and GDS        New: 153 more flops behind seven clock gates in all, a smaller
-                                     free tree and a post-route sizing stage
+                                     1.20 fF at TT (1.1: 0.45 to 1.18). The clock pin reads 5.45 fF,
+                                     against 4.21 in 1.1: the same BUFx12 root, placed 11 um further
+                                     from the pin.
+   Tile netlist, SPEF and GDS        New: 153 more flops behind four more clock gates (30 in all),
+                                     1.x's stock free tree and a post-route sizing stage
    Top LEF                           Same outline and pins, with the new layout's shapes as
                                      obstructions
    Top netlist, SPEF, GDS, Liberty   New, with 5,114 flops of the builder and the sequencer behind 17

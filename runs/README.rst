@@ -44,6 +44,13 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    t3-top-r1  85e2d66 gpp_top   final 3.0   +34.0   0        +7.6    0          0     7,627     t3-top-r1.rst
    t3-top-s1  85e2d66 gpp_top   sign-off    +39.2   0        +7.7    0          0     7,627     t3-top-r1.rst
    rel-5      2f7d342 both      release 3.0 +39.2   0        +6.3    0          0     n/a       rel-5.rst
+   lp-base-1  0913931 both      power 1.1   n/a     n/a      n/a     n/a        n/a   n/a       lp-base-1.rst
+   lp-tile-p1 a91cedd gpp_tile  sign-off    +21.2   0        +5.6    n/a        n/a   n/a       lp-tile-p1.rst
+   lp-tile-1  1b81454 gpp_tile  final       +18.7   0        +4.7    n/a        n/a   n/a       lp-tile-1.rst
+   lp-tile-2  1ab417b gpp_tile  sign-off    +37.1   0        +6.8    0          0     n/a       lp-top-1.rst
+   lp-top-1   1ab417b gpp_top   sign-off    +17.6   0        +7.0    0          0     n/a       lp-top-1.rst
+   lp-tile-3  023886b gpp_tile  sign-off    +28.4   0        +6.8    0          0     2,880     lp-tile-3.rst
+   lp-top-2   023886b gpp_top   sign-off    +33.2   0        +7.8    0          0     7,335     lp-top-2.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================
 
 Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Area at the top counts standard cells only.

@@ -49,18 +49,18 @@ gpp_tile_eco1,synth_cells,15369
 gpp_tile_eco1,timed_endpoints,15584
 gpp_tile_eco1,wire_length_um,113564
 gpp_tile_lp,bench_cycles_per_ctu,7168
-gpp_tile_lp,cell_area_um2,2901.94
+gpp_tile_lp,cell_area_um2,2879.93
 gpp_tile_lp,core_area_um2,4435.24
 gpp_tile_lp,die_area_um2,4814.76
 gpp_tile_lp,excepted_endpoints,0
 gpp_tile_lp,exceptions,1
-gpp_tile_lp,hold_slack_ns,0.006764
+gpp_tile_lp,hold_slack_ns,0.006846
 gpp_tile_lp,period_ns,0.952
-gpp_tile_lp,power_mw,2.84137
-gpp_tile_lp,setup_slack_ns,0.037057
+gpp_tile_lp,power_mw,2.89446
+gpp_tile_lp,setup_slack_ns,0.028443
 gpp_tile_lp,synth_cells,15331
 gpp_tile_lp,timed_endpoints,15592
-gpp_tile_lp,wire_length_um,109478
+gpp_tile_lp,wire_length_um,109163
 gpp_tile_t12,bench_cycles_per_ctu,7168
 gpp_tile_t12,cell_area_um2,2858.47
 gpp_tile_t12,core_area_um2,4435.24
@@ -117,19 +117,19 @@ gpp_top_eco1,synth_cells,34706
 gpp_top_eco1,timed_endpoints,62488
 gpp_top_eco1,wire_length_um,585823
 gpp_top_lp,bench_cycles_per_ctu,7168
-gpp_top_lp,cell_area_um2,7309.35
+gpp_top_lp,cell_area_um2,7334.91
 gpp_top_lp,core_area_um2,137496
 gpp_top_lp,die_area_um2,140005
 gpp_top_lp,excepted_endpoints,4
 gpp_top_lp,exceptions,3
-gpp_top_lp,hold_slack_ns,0.007042
+gpp_top_lp,hold_slack_ns,0.007809
 gpp_top_lp,max_delays_ns,8.952
 gpp_top_lp,period_ns,0.952
-gpp_top_lp,power_mw,113.514
-gpp_top_lp,setup_slack_ns,0.017564
-gpp_top_lp,synth_cells,34588
+gpp_top_lp,power_mw,114.324
+gpp_top_lp,setup_slack_ns,0.033187
+gpp_top_lp,synth_cells,34556
 gpp_top_lp,timed_endpoints,62526
-gpp_top_lp,wire_length_um,589215
+gpp_top_lp,wire_length_um,596085
 gpp_top_t12,bench_cycles_per_ctu,7168
 gpp_top_t12,cell_area_um2,7626.77
 gpp_top_t12,core_area_um2,113987

@@ -255,6 +255,44 @@ Release 1.2 is release 1.1's function at 952 ps with its power recovered (see th
 
 The new gates are ordinary clock gates inside the block. In ``shift`` their test enable opens them, so the scan chains shift as before, and the integrator's scan and clock constraints need no change.
 
+Power where the tile stands, at TT on the bench's workload (runs lp-base-1 and rel-6):
+
+.. table::
+
+   ====================================== ============ ============
+   Figure                                 1.1 in place 1.2
+   ====================================== ============ ============
+   Tile, busiest instance (tile 14 of 16) 3.120 mW     2.8945 mW
+   Top, every tile at that figure         127.59 mW    114.32 mW
+   Of which the memories' stated figures  53.4 mW      53.4 mW
+   ====================================== ============ ============
+
+``make handoff-lp`` gathers the 1.2 hand-off in ``build/lp/handoff``, with the same file names as 1.0's folder. Every file comes from the build of the release checkout of run rel-6, commit 023886b:
+
+.. table::
+
+   ================================ ===================================================== ==============
+   Files                            Source                                                Run and commit
+   ================================ ===================================================== ==============
+   ``gpp_tile.lef``,                The 1.2 tile's abstract (1.0's, byte for byte) and    rel-6 023886b
+   ``gpp_tile_ss.lib``,             timing models, one corner a session
+   ``gpp_tile_tt.lib``,
+   ``gpp_tile_ff.lib``
+   ``gpp_tile.v``,                  The 1.2 tile: routed netlist, parasitics and GDS      rel-6 023886b
+   ``gpp_tile.spef``,
+   ``gpp_tile.gds``
+   ``gpp_top.lef``,                 The 1.2 top's abstract and its SS and FF timing       rel-6 023886b
+   ``gpp_top_ss.lib``,              models, one corner a session, as for 1.0
+   ``gpp_top_ff.lib``
+   ``gpp_top.v``, ``gpp_top.spef``, The 1.2 top's routed netlist and parasitics, and the  rel-6 023886b
+   flat copies                      copies with the tiles named ``gpp_tile_N``
+   ``gpp_top.gds``                  The 1.2 top with the 1.2 tiles merged in              rel-6 023886b
+   ``gpp_tile.sdc``,                The committed constraints, and each mode's resolved   rel-6 023886b
+   ``gpp_top.sdc``,                 against the 1.2 netlists at 952 ps
+   ``*_func.sdc``, ``*_shift.sdc``
+   ``timing/*``                     Flat timing of the 1.2 top with the 1.2 tiles         rel-6 023886b
+   ================================ ===================================================== ==============
+
 Release 3.0
 -----------
 

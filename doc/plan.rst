@@ -670,3 +670,28 @@ Sign-off configurations
    ================================== ==================================================================
 
 The own checks are ``make lp-own-checks``: the tile LEF against 1.0's, flat timing across the array at SS and FF with the skew between tiles, matched pins, cell shares, outline, the scan shift of every chain, the four-state check, the assertion runs, and the equivalence proofs of the placed tile and top.
+
+Measured
+~~~~~~~~
+
+.. table:: Release 1.2 against 1.1 in place (runs lp-base-1, lp-tile-3, lp-top-2 and rel-6)
+
+   ======================================== ============= ============= ============
+   Figure                                   1.1 in place  1.2           Goal
+   ======================================== ============= ============= ============
+   Tile power, tile 14 of 16, TT            3.120 mW      2.8945 mW     2.90 mW
+   Top power, every tile at that figure     127.59 mW     114.32 mW     122 mW
+   Tile registers, clock tree               1.534, 0.748  1.381, 0.659  none
+                                            mW            mW
+   Top's own registers, clock tree          12.46, 5.50   6.09, 3.05    none
+                                            mW            mW
+   Tile setup at SS, hold at FF             +47.4, +6.3   +28.4, +6.8   >= 0 ps
+                                            ps            ps
+   Top setup at SS, hold at FF              (1.0 layout)  +33.2, +7.8   >= 0 ps
+                                                          ps
+   Skew inside a tile, early to late, flat  (rel-3)       36.3 ps       40 ps
+   Tile drop, top drop                      (not run in   0.166%,       0.8%, 2.2%
+                                            place)        1.366%
+   ======================================== ============= ============= ============
+
+The tile's gated groups took its registers from 1.534 to 1.381 mW, about 1 uW for each of the 153 flops. The port-buffer and clock-tree levers gave nothing that held: the first saved no power and broke the pin budget, and the second broke the skew bar. The tile's 0.226 mW below 1.1 come from the registers (0.153 mW), the clock tree (0.089 mW) and the input port buffers (0.062 mW), less 0.058 mW more of other buffers and 0.023 mW more of clock gates and hold buffers (run lp-tile-3); the top's 13.3 mW come from its own registers and tree (8.8 mW) and the tiles (3.6 mW, run lp-top-2).

@@ -51,6 +51,7 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    lp-top-1   1ab417b gpp_top   sign-off    +17.6   0        +7.0    0          0     n/a       lp-top-1.rst
    lp-tile-3  023886b gpp_tile  sign-off    +28.4   0        +6.8    0          0     2,880     lp-tile-3.rst
    lp-top-2   023886b gpp_top   sign-off    +33.2   0        +7.8    0          0     7,335     lp-top-2.rst
+   rel-6      023886b both      release 1.2 +33.2   0        +6.8    0          0     n/a       rel-6.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================
 
-Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Area at the top counts standard cells only.
+Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Runs whose name starts with ``lp-`` are release 1.2's power recovery; their rows give sign-off's slack of the level where the stage is sign-off, and rel-6's the top's setup and the tile's hold. Area at the top counts standard cells only.

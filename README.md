@@ -160,7 +160,7 @@ Release 1.1 is commit 189fcab, signed off in run rel-3 ([runs/rel-3.rst](runs/re
 
 Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), the whole sign-off of all ten configurations in one run, the release sign-off of 3.0 and of 1.2, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all five.
 
-Open, and listed in the records rather than failing: the 1.2 tile meets its power goal by 0.006 mW only, and its three mutant survivors that 1.1's lists did not hold (run rel-6) were not analysed. the hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW, and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants are argued unreachable in [tb/README.rst](tb/README.rst), and one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
+Open, and listed in the records rather than failing: the 1.2 tile meets its power goal by 0.006 mW only, its three mutant survivors that 1.1's lists did not hold (run rel-6) were not analysed, and CI took 42.8 minutes against its 40-minute aim. the hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW, and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants are argued unreachable in [tb/README.rst](tb/README.rst), and one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
 
 ## Using it
 
@@ -168,7 +168,7 @@ The test command is
 
     make ci
 
-which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, and for release 1.2 the lock check and sign-off's functional checks of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it. It ends with a line `N passed, N failed`. CI's aim for release 1.2 is 40 minutes, within the 180-minute limit; sign-off's checks there take one job a core. With 28 steps (before the 1.2 tile's placement, LEF and early steps) CI passed in 30.6 minutes; those three steps took 99 seconds in a clean clone. The time of the 31 steps together is that of the CI run on the commit that follows this one, and is not recorded here. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
+which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, and for release 1.2 the lock check and sign-off's functional checks of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it. It ends with a line `N passed, N failed`. CI's aim for release 1.2 is 40 minutes, within the 180-minute limit; sign-off's checks there take one job a core. With 28 steps (before the 1.2 tile's placement, LEF and early steps) CI passed in 30.6 minutes; those three steps took 99 seconds in a clean clone. A clean clone of commit b3a58ce outside the project's folder ran the 31 steps in 42.8 minutes, over the 40-minute aim and within the limit; its three lock steps failed there only because that clone has no lock beside it, which the CI checkout has. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
 
 `make signoff` makes the 1.1 sources (`make eco1-sources`), builds 1.0's tile, 1.1's tile and 1.0's placed top, and then runs sequences side by side, with one sign-off run at a time. The first signs off 1.0's tile, rebuilds 1.0's top to GDS and signs it off, runs the own checks (`make checks check-bad xcheck twelve top-equivalence`), signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). The second lays out the 12-tile top in `build/t12`, signs off the tile where it stands in the 12-tile bench and then the top, and runs the own checks on 3.0 (`make t12-own-checks`). The third builds 2.0's tile and top in `build/g1125` on cores 8 to 14, signs them off and runs the own checks on 2.0 (`make g1125-own-checks`). A fourth follows the third on the same cores: it builds 1.2's tile and top in `build/lp`, signs them off and runs the own checks on 1.2 (`make lp-own-checks`). It took 165 minutes in run rel-6, 100 in rel-5 without 1.2. `make handoff`, `make handoff-eco1`, `make handoff-g1125`, `make handoff-t12` and `make handoff-lp` gather the five hand-offs in `build/handoff`, `build/eco1/handoff`, `build/g1125/handoff`, `build/t12/handoff` and `build/lp/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make g1125-tile-final` (any stage rule with the prefix `g1125-` runs at the grade), `make t12-top-final` (any top rule with the prefix `t12-` runs for the derivative), `make t12-latency`, `make model` (regenerates `tests/cases`), `make doc-images`, `make g1125-doc-images`, `make t12-doc-images`, `make lp-tile-final` and `make lp-top-final` (any stage rule with the prefix `lp-` runs for 1.2), `make lp-doc-images`.
 

@@ -1,9 +1,13 @@
 # gatesyn synthesis of one hardened level
-# Words: settings FILE out DIR sources {FILES} [leak_price K] [derate D]. The settings file is
-# the layout's own, so that design, SDC, flavours, barred cells and threads agree with it.
+# Words: settings FILE out DIR sources {FILES} [leak_price K] [derate D] [effort E]. The settings
+# file is the layout's own, so that design, SDC, flavours, barred cells and threads agree with it;
+# where it sets synth_derate or synth_effort, those stand in for the words' defaults.
 
-set args [dict create leak_price 0.3 derate 0.05 {*}$argv]
-source [dict get $args settings]
+set args [dict create leak_price 0.3 derate 0.05 effort medium]
+source [dict get [dict merge $args $argv] settings]
+if {[info exists synth_derate]} { dict set args derate $synth_derate }
+if {[info exists synth_effort]} { dict set args effort $synth_effort }
+set args [dict merge $args $argv]
 set out [dict get $args out]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out
@@ -48,7 +52,7 @@ set_thread_count $threads
 read_rtl -top $design [dict get $args sources]
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out/stages
+synthesize -effort [dict get $args effort] -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -11,6 +11,7 @@ include Makefile.eco1.mk
 include Makefile.g1125.mk
 include Makefile.t12.mk
 include Makefile.lp.mk
+include Makefile.ar.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -12,7 +12,8 @@ export GPP_GRADE
 TILE_GRADE_SETTINGS := $(if $(filter-out 1050,$(GPP_GRADE)),flow/tile/grade_$(GPP_GRADE).tcl)
 GPP_RELEASE ?=
 export GPP_RELEASE
-TILE_RELEASE_SETTINGS := $(if $(filter 1.2,$(GPP_RELEASE)),flow/tile/release_12.tcl)
+TILE_RELEASE_SETTINGS := $(if $(filter 1.2 1.3,$(GPP_RELEASE)),flow/tile/release_12.tcl) \
+	$(if $(filter 1.3,$(GPP_RELEASE)),flow/tile/release_13.tcl)
 TILE_LIMITS ?= signoff/gpp_tile.limits.toml
 TILE_FLOW := flow/common.tcl $(TILE_SETTINGS) $(TILE_GRADE_SETTINGS) $(TILE_RELEASE_SETTINGS) $(TILE_SDC)
 TILE_NETLIST := $(TILE_BUILD)/synth/gpp_tile.v
@@ -73,7 +74,9 @@ $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: flow/ti
 TILE_CHECK = python3 scripts/check_floorplan.py $(foreach file,$(TILE_SETTINGS) $(TILE_GRADE_SETTINGS) $(TILE_RELEASE_SETTINGS),--settings $(file)) \
 	--limits $(TILE_LIMITS) --netlist $(TILE_NETLIST) $(TILE_CHECK_FLAGS)
 
-tile-check: $(TILE_BUILD)/place.def
+TILE_CHECK_DEF ?= $(TILE_BUILD)/place.def
+
+tile-check: $(TILE_CHECK_DEF)
 	$(TILE_CHECK) --def $<
 
 # The check must refuse a copy of the placed DEF in which one out_ pin left its partner's track

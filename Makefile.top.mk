@@ -15,7 +15,8 @@ export GPP_TILES
 TOP_TILES_SETTINGS := $(if $(filter-out 16,$(GPP_TILES)),flow/top/tiles_$(GPP_TILES).tcl)
 GPP_RELEASE ?=
 export GPP_RELEASE
-TOP_RELEASE_SETTINGS := $(if $(filter 1.2,$(GPP_RELEASE)),flow/top/release_12.tcl)
+TOP_RELEASE_SETTINGS := $(if $(filter 1.2 1.3,$(GPP_RELEASE)),flow/top/release_12.tcl) \
+	$(if $(filter 1.3,$(GPP_RELEASE)),flow/top/release_13.tcl)
 TOP_FLOW := flow/common.tcl $(TOP_SETTINGS) $(TOP_GRADE_SETTINGS) $(TOP_TILES_SETTINGS) $(TOP_RELEASE_SETTINGS) flow/top/design.tcl $(TOP_SDC)
 TOP_NETLIST := $(TOP_BUILD)/synth/gpp_top.v
 
@@ -102,7 +103,9 @@ top-place-ci: tile-views-placed
 top-check-ci: top-place-ci
 	$(MAKE) --no-print-directory top-check-placed top-check-bad $(CI_TOP_VARS)
 
-top-check-placed: $(TOP_BUILD)/place.def
+TOP_CHECK_DEF ?= $(TOP_BUILD)/place.def
+
+top-check-placed: $(TOP_CHECK_DEF)
 	$(TOP_CHECK) --def $<
 
 # Sign-off's early checks on the placed top of CI. Sign-off reads the tile's routed views,

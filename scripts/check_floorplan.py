@@ -194,6 +194,29 @@ def main():
         check.require(not moved, f"{len(layout.pins)} pins equal the reference's",
                       f"{len(moved)} pins differ from the reference's, such as {' '.join(moved[:3])}")
         print(f"note: the synthesized cells take {start:.2f}% of the fixed core")
+    elif "core_sites" in settings:
+        # The outline is derived in whole sites and rows with the level's margin, and the
+        # netlist's share of it is reported, not held.
+        sites, count = int(settings["core_sites"]), int(settings["core_rows"])
+        site_width, row_height = sizes[layout.rows[0][0]] if layout.rows else (0, 0)
+        margin = round(float(settings["core_margin"]) * unit)
+        wanted = [0, 0, round(sites * site_width * unit) + 2 * margin, round(count * row_height * unit) + 2 * margin]
+        check.require(layout.die == wanted,
+                      f"die {wanted[2] / unit:.3f} x {wanted[3] / unit:.3f} um: {sites} sites by {count} rows and "
+                      f"a margin of {margin / unit} um",
+                      f"die {layout.die[2] / unit:.3f} x {layout.die[3] / unit:.3f} um, not the "
+                      f"{wanted[2] / unit:.3f} x {wanted[3] / unit:.3f} um of {sites} sites by {count} rows")
+        shapes = {(int(x), int(across), int(up)) for _, x, _, across, up in layout.rows}
+        check.require(len(layout.rows) == count and shapes == {(margin, sites, 1)},
+                      f"{count} rows of {sites} sites from x = {margin / unit} um",
+                      f"{len(layout.rows)} rows of {' '.join(sorted({str(shape[1]) for shape in shapes}))} sites, "
+                      f"not {count} of {sites}")
+        print(f"note: the synthesized cells take {start:.2f}% of the core")
+        aspect = (count * row_height) / (sites * site_width) if sites and site_width else 0
+        wanted_aspect = float(settings["core_aspect_ratio"])
+        check.require(abs(aspect - wanted_aspect) <= 0.02 * wanted_aspect,
+                      f"core height over width {aspect:.3f} (target {wanted_aspect})",
+                      f"core height over width is {aspect:.3f}, not {wanted_aspect} within 2%")
     else:
         target = float(settings["core_utilization"])
         check.require(abs(start - target) <= 0.5,

@@ -103,6 +103,50 @@ def interface_edges(path):
     return edges
 
 
+def memory_pin_offsets(paths):
+    """Centre height of each memory's first M4 signal pin, um, as the macro stage takes it."""
+    offsets = {}
+    for path in paths:
+        macro = pin = None
+        signal = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["PIN"]:
+                    pin, signal, layer = words[1], False, None
+                elif words[:2] == ["USE", "SIGNAL"]:
+                    signal = True
+                elif words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and pin and signal and layer == "M4" and macro not in offsets:
+                    offsets[macro] = (float(words[2]) + float(words[4])) / 2
+    return offsets
+
+
+def on_grid(value, origin, step):
+    return origin + -(-(value - origin) // step) * step
+
+
+def stack_places(masters, bottom, core_bottom, row, track_origin, track_step, heights, offsets, unit):
+    """Lowest corner of each memory of a stack asked for at bottom, placed as the macro stage places
+    them: each on a row, at the lowest row on which its M4 pins fall on the M4 tracks."""
+    places = []
+    y = on_grid(bottom, core_bottom, row)
+    for master in masters:
+        offset = round(offsets[master] * unit)
+        for _ in range(track_step):
+            if (y + offset - track_origin) % track_step == 0:
+                break
+            y += row
+        else:
+            return None
+        places.append(y)
+        y = on_grid(y + round(heights[master] * unit), core_bottom, row)
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -112,6 +156,10 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="the die's width and height, um, which the DEF must equal")
     parser.add_argument("--reference", help="a placed top whose memories and interface pins the DEF must keep")
+    parser.add_argument("--derive", action="store_true",
+                        help="hold the die to its width and to the larger of the tiles' and the column's heights")
+    parser.add_argument("--moved-reference", help="a placed top whose column and interface pins the DEF must keep, "
+                        "moved as placed on this die")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -383,6 +431,139 @@ def main():
         shifted = sorted(name for name in held if ours.get(name) != held[name])
         check.require(held and not shifted, f"{len(held)} source, result and prediction pins where the reference has them",
                       f"interface pins moved from the reference: {' '.join(shifted[:5]) or 'none in the reference'}")
+
+    # Die and column against their derivations
+    if args.derive or args.moved_reference:
+        heights = {master: size[1] for master, size in sizes.items()}
+        offsets = memory_pin_offsets([path for path in lefs if os.path.basename(path)[:-4] in memories])
+        rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+)", text, re.M)
+        row = round(sizes[rows[0][0]][1] * unit) if rows else 0
+        site = round(sizes[rows[0][0]][0] * unit) if rows else 0
+        margin = round(float(settings["core_margin"]) * unit)
+        core_bottom = die[1] + margin
+        tracks = re.search(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER M4 ;", text, re.M)
+        check.require(rows and tracks and set(offsets) == set(memories),
+                      "rows, M4 tracks and the memories' pins read for the derivations",
+                      "the DEF lacks rows or M4 tracks, or a memory LEF lacks an M4 pin")
+        if not (rows and tracks and set(offsets) == set(memories)):
+            print(f"{len(check.failures)} failed")
+            sys.exit(1)
+        track_origin, track_step = int(tracks.group(1)), int(tracks.group(2))
+
+        stacks = defaultdict(list)
+        for name, (master, orient, box) in components.items():
+            if master in memories:
+                stacks[(master, box[0])].append((box[1], name, master))
+        stacks = {key: sorted(members) for key, members in stacks.items()}
+
+        def fits(core_rows):
+            height = core_rows * row + 2 * margin
+            for members in stacks.values():
+                masters = [master for _, _, master in members]
+                total = sum(round(heights[master] * unit) for master in masters)
+                bottom = die[1] + round((height - total) / 2)
+                places = stack_places(masters, bottom, core_bottom, row, track_origin, track_step, heights, offsets, unit)
+                if places is None or bottom < core_bottom or \
+                        places[-1] + round(heights[masters[-1]] * unit) > core_bottom + core_rows * row:
+                    return False
+            return True
+
+        tile_width, tile_height = sizes[settings["tile_master"]]
+        channel = float(settings["tile_channel"])
+        keepout_gap = float(settings["keepout_size"]) + 2 * float(settings["keepout_clearance"])
+        width = float(settings["column_width"]) + per_row * tile_width + (per_row - 2) * channel \
+            + keepout_gap + float(settings["uturn_width"])
+        tile_die = 2 * float(settings["edge_margin"]) + 2 * tile_height + channel
+        core_sites = -(-(round(width * unit) - 2 * margin) // site)
+        tile_rows = -(-(round(tile_die * unit) - 2 * margin) // row)
+        tallest = max(sum(round(heights[master] * unit) for _, _, master in members) for members in stacks.values())
+        floor_rows = tallest // row
+        while not fits(floor_rows) and floor_rows < tallest:
+            floor_rows += 1
+        want_width = core_sites * site + 2 * margin
+        want_height = max(tile_rows, floor_rows) * row + 2 * margin
+        floor = floor_rows * row + 2 * margin
+        actual = (die[2] - die[0], die[3] - die[1])
+        print(f"note: height {tile_rows * row / unit + 2 * margin / unit:.3f} um from the tiles, "
+              f"{floor / unit:.3f} um from the memory column")
+        check.require(actual[1] >= floor, f"die height {actual[1] / unit:.3f} um at or over the column's floor "
+                      f"of {floor / unit:.3f} um",
+                      f"die height {actual[1] / unit:.3f} um is below the column's floor of {floor / unit:.3f} um")
+        check.require(actual == (want_width, want_height),
+                      f"die {actual[0] / unit:.3f} x {actual[1] / unit:.3f} um as derived",
+                      f"die {actual[0] / unit:.3f} x {actual[1] / unit:.3f} um, derived "
+                      f"{want_width / unit:.3f} x {want_height / unit:.3f} um")
+
+        misplaced = []
+        for (master, x), members in stacks.items():
+            masters = [member[2] for member in members]
+            total = sum(round(heights[name] * unit) for name in masters)
+            bottom = die[1] + round((actual[1] - total) / 2)
+            places = stack_places(masters, bottom, core_bottom, row, track_origin, track_step, heights, offsets, unit) or []
+            for (y, name, _), place in zip(members, places):
+                if y != place:
+                    misplaced.append(f"{name} at y {y / unit:.3f}, derived {place / unit:.3f}")
+        check.require(not misplaced, f"{sum(len(members) for members in stacks.values())} memories in "
+                      f"{len(stacks)} stacks centred on their grid",
+                      f"memories off their derived places: {'; '.join(misplaced[:3])}")
+
+    if args.moved_reference:
+        with open(args.moved_reference) as handle:
+            reference = sections(handle.read())
+        theirs = {}
+        for words in reference.get("COMPONENTS", []):
+            if words[0] == "-" and words[2] in memories:
+                placed = next(index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "FIRM"))
+                theirs[plain(words[1])] = (int(words[placed + 2]), int(words[placed + 3]), words[placed + 5])
+        moved = []
+        shifts = set()
+        for name, (x, y, orient) in theirs.items():
+            master, our_orient, box = components.get(name, (None, None, None))
+            if box is None or box[0] != x or our_orient != orient:
+                moved.append(name)
+            else:
+                shifts.add(box[1] - y)
+        check.require(theirs and not moved, f"{len(theirs)} memories keep the reference's x and orientation, "
+                      f"moved by {', '.join(f'{shift / unit:+.3f}' for shift in sorted(shifts))} um in y",
+                      f"memories off the reference's x or orientation: {' '.join(moved[:5]) or 'none in the reference'}")
+
+        def interface(found, die_box):
+            placed = {}
+            for words in found.get("PINS", []):
+                if words[0] != "-" or "SPECIAL" in words:
+                    continue
+                name = plain(words[1])
+                if not name.startswith(("src_", "res_", "pred_")):
+                    continue
+                at = next(index for index, word in enumerate(words) if word in ("PLACED", "FIXED"))
+                layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+                placed[name] = (int(words[at + 2]), int(words[at + 3]), layer)
+            return placed
+
+        reference_text = open(args.moved_reference).read()
+        reference_die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                                          reference_text).groups()]
+        held = interface(reference, reference_die)
+        ours = interface(parts, die)
+        faults = []
+        for name, (x, y, layer) in held.items():
+            if name not in ours:
+                faults.append(f"{name} missing")
+                continue
+            our_x, our_y, our_layer = ours[name]
+            if our_layer != layer:
+                faults.append(f"{name} on {our_layer}, not {layer}")
+            elif name.startswith("pred_") and (our_x != x or die[3] - our_y != reference_die[3] - y):
+                faults.append(f"{name} off the reference's place on the north edge")
+            elif not name.startswith("pred_") and our_x - die[0] != x - reference_die[0]:
+                faults.append(f"{name} off the west edge")
+        west = sorted((name for name in held if not name.startswith("pred_")), key=lambda name: held[name][1])
+        order = sorted((name for name in west if name in ours), key=lambda name: ours[name][1])
+        if order != [name for name in west if name in ours]:
+            faults.append("the west pins changed their order along the edge")
+        check.require(held and not faults, f"{len(held)} source, result and prediction pins as the reference has them, "
+                      "the prediction pins above the column and the west pins in their order",
+                      f"interface pins moved from the reference: {'; '.join(faults[:5]) or 'none in the reference'}")
 
     print(f"{len(check.failures)} failed")
     sys.exit(1 if check.failures else 0)

@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -verbose -congestion_report_file $results/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_figures grt_first
+write_guides $results/grt_first.guide
 
 # Repair on the global routes
 global_route -start_incremental
@@ -35,6 +36,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes ss -fields {slew cap fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end
 report_figures grt
+write_guides $results/grt.guide
 
 guard_constraints
 guard_placement

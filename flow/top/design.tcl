@@ -21,6 +21,50 @@ proc instances_of {master_name} {
     lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found
 }
 
+# Placement grid of the memories
+# A memory stands on a row, at the lowest row at or above the one asked for on which its M4
+# pins fall on the top's M4 tracks. grid_y, track_origin and track_step are the caller's.
+proc pin_offset {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    return [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    error "macros: [$master getName] has no M4 signal pin"
+}
+
+proc on_grid {value origin step} {
+    expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}
+}
+
+proc on_track {y master} {
+    global grid_y track_origin track_step
+    set offset [pin_offset $master]
+    for {set tries 0} {$tries < $track_step} {incr tries} {
+        if {($y + $offset - $track_origin) % $track_step == 0} { return $y }
+        incr y $grid_y
+    }
+    error "macros: no row puts the pins of [$master getName] on track"
+}
+
+# Top of a stack whose lowest memory is asked for at bottom, placed as the macro stage places it
+# (database units)
+proc stack_top {masters bottom core_bottom} {
+    global grid_y
+    set y [on_grid $bottom $core_bottom $grid_y]
+    foreach master $masters {
+        set y [on_track $y $master]
+        set top [expr {$y + [$master getHeight]}]
+        set y [on_grid $top $core_bottom $grid_y]
+    }
+    return $top
+}
+
 # Tiles in chain order, by the one number in each tile's instance name
 proc chain_tiles {} {
     global tile_master

@@ -84,21 +84,66 @@ set core_width [expr {ceil(($width - 2 * $core_margin) / $site_width) * $site_wi
 set core_height [expr {ceil(($height - 2 * $core_margin) / $row_height) * $row_height}]
 set width [expr {$core_width + 2 * $core_margin}]
 set height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $width $height] \
-    -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 
-# Tracks
+# Die and tracks
 # M6 takes M4's offset in y. With the kit's own offset no position puts both the M4 and the
 # M6 pins of a tile in R180 on track, when those of a tile in R0 are.
-source $platform/openRoad/make_tracks.tcl
-lassign $mirror_tracks layer_name offset pitch
-set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-lassign [$grid getGridPatternX 0] x_origin x_count x_step
-odb::dbTrackGrid_destroy $grid
-make_tracks $layer_name -x_offset [microns $x_origin] -x_pitch [microns $x_step] \
-    -y_offset $offset -y_pitch $pitch
-set_layers
+proc lay_out_die {width height} {
+    global site core_margin platform mirror_tracks block tech
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $width $height] \
+        -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+    source $platform/openRoad/make_tracks.tcl
+    lassign $mirror_tracks layer_name offset pitch
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    odb::dbTrackGrid_destroy $grid
+    make_tracks $layer_name -x_offset [microns $x_origin] -x_pitch [microns $x_step] \
+        -y_offset $offset -y_pitch $pitch
+    set_layers
+}
+lay_out_die $width $height
+
+# Column floor
+# Every memory stack stands centred in the die's height on the memories' grid (whole rows, M4
+# pins on the top's tracks), as the macro stage places it, and must end inside the core. The
+# floor is the least die in whole rows that holds the tallest stack so. Where the tiles' height
+# is under it, the die takes the floor's rows.
+set dbu [$block getDbUnitsPerMicron]
+set grid_y [$site_cell getHeight]
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+set integral [instances_of fakeram7_256x256]
+set stacks [lmap insts [list [lrange $integral 0 1] [lrange $integral 2 3] [instances_of fakeram_256x128] \
+    [instances_of fakeram7_256x32]] { lmap inst $insts { $inst getMaster } }]
+
+proc column_fits {rows} {
+    global stacks dbu core_margin grid_y
+    set core_bottom [expr {round($core_margin * $dbu)}]
+    set core_top [expr {$core_bottom + $rows * $grid_y}]
+    set height [expr {$rows * $grid_y + 2 * $core_bottom}]
+    foreach masters $stacks {
+        set stack_height 0
+        foreach master $masters { incr stack_height [$master getHeight] }
+        set bottom [expr {round(($height - $stack_height) / 2.0)}]
+        if {$bottom < $core_bottom || [stack_top $masters $bottom $core_bottom] > $core_top} { return 0 }
+    }
+    return 1
+}
+
+set tile_rows [expr {round($core_height / $row_height)}]
+set tallest [tcl::mathfunc::max {*}[lmap masters $stacks {
+    tcl::mathop::+ {*}[lmap master $masters { $master getHeight }] }]]
+set floor_rows [expr {$tallest / $grid_y}]
+while {![column_fits $floor_rows]} { incr floor_rows }
+puts [format "die height: %.3f um from the tiles (%d rows), column floor %.3f um (%d rows)" \
+    $height $tile_rows [expr {$floor_rows * $row_height + 2 * $core_margin}] $floor_rows]
+if {![column_fits [expr {max($tile_rows, $floor_rows)}]]} {
+    error "floorplan: the memory column does not fit the tiles' die of $tile_rows rows"
+}
+if {$floor_rows > $tile_rows} {
+    set height [expr {$floor_rows * $row_height + 2 * $core_margin}]
+    lay_out_die $width $height
+}
 puts [format "die %.3f x %.3f um" $width $height]
 
 # Tile pins on the top's tracks

@@ -10,42 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Placement grid of the memories
-# Each memory stands on a site and a row, at the lowest row at or above the one asked for on
-# which its M4 pins fall on the top's M4 tracks.
+# Placement grid of the memories, for the procedures of design.tcl
 set core [$block getCoreArea]
 set site_step [[lindex [$block getRows] 0] getSite]
 set grid_x [$site_step getWidth]
 set grid_y [$site_step getHeight]
 lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
-
-proc pin_offset {master} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] eq "M4"} {
-                    return [expr {([$box yMin] + [$box yMax]) / 2}]
-                }
-            }
-        }
-    }
-    error "macros: [$master getName] has no M4 signal pin"
-}
-
-proc on_grid {value origin step} {
-    expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}
-}
-
-proc on_track {y master} {
-    global grid_y track_origin track_step
-    set offset [pin_offset $master]
-    for {set tries 0} {$tries < $track_step} {incr tries} {
-        if {($y + $offset - $track_origin) % $track_step == 0} { return $y }
-        incr y $grid_y
-    }
-    error "macros: no row puts the pins of [$master getName] on track"
-}
 
 # One stack: the memories stand from the bottom up, west edge at x
 proc place_stack {insts x bottom orient} {

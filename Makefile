@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
 .PHONY: all ci model model-test tile-function top-function early xcheck twelve signoff signoff-1x-t12 signoff-1x signoff-t12 signoff-g1125 \
-	signoff-g1125-lp signoff-lp doc-images handoff clean
+	signoff-g1125-lp signoff-lp signoff-ar doc-images handoff clean
 
 all: tile-place top-place
 
@@ -68,7 +68,7 @@ ci:
 	[ $$fail -eq 0 ]
 
 clean:
-	rm -rf build/flow_tile build/flow_top build/eco1 build/g1125 build/t12 build/lp $(CI_OUT)
+	rm -rf build/flow_tile build/flow_top build/eco1 build/g1125 build/t12 build/lp build/ar $(CI_OUT)
 
 # The 12-tile configuration against the same cases, outside sign-off
 twelve:
@@ -76,8 +76,8 @@ twelve:
 
 # Every level of every release from its sources to GDS, the ECO included, then the whole sign-off
 # of each configuration, the tile first, and the project's own checks on each release. Releases
-# 2.0 and 1.2 build beside 1.x and 3.0, and the sign-off runs wait for each other, one at a time.
-# This is not part of CI: it takes over two hours.
+# 2.0, 1.2 and 1.3 build beside 1.x and 3.0, and the sign-off runs wait for each other, one at a
+# time. This is not part of CI: it takes over three hours.
 SIGNOFF_ONE = flock build/signoff.lock $(SIGNOFF)
 GRADE_CPUS ?= 8-14
 
@@ -85,10 +85,11 @@ signoff:
 	$(MAKE) --no-print-directory eco1-sources
 	$(MAKE) --no-print-directory -j2 signoff-1x-t12 signoff-g1125-lp
 
-# Release 1.2 follows 2.0 on the same cores
+# Releases 1.2 and 1.3 follow 2.0 on the same cores
 signoff-g1125-lp:
 	$(MAKE) --no-print-directory signoff-g1125
 	$(MAKE) --no-print-directory signoff-lp
+	$(MAKE) --no-print-directory signoff-ar
 
 # 1.0's tile, 1.1's tile and 1.0's placed top come first, because release 3.0 takes 1.1's tile as
 # it stands and holds its floorplan to 1.0's
@@ -122,6 +123,13 @@ signoff-lp:
 	$(MAKE) lp-top-final lp-top-gds TOP_CPUS=$(GRADE_CPUS)
 	$(SIGNOFF_ONE) run signoff/gpp_top_lp.toml -j $(SIGNOFF_JOBS)
 	taskset -c $(GRADE_CPUS) $(MAKE) lp-own-checks TOP_CPUS=$(GRADE_CPUS)
+
+signoff-ar:
+	taskset -c $(GRADE_CPUS) $(MAKE) ar-design ar-tile-final ar-tile-views ar-tile-gds
+	$(SIGNOFF_ONE) run signoff/gpp_tile_ar.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) ar-top-final ar-top-gds TOP_CPUS=$(GRADE_CPUS)
+	$(SIGNOFF_ONE) run signoff/gpp_top_ar.toml -j $(SIGNOFF_JOBS)
+	taskset -c $(GRADE_CPUS) $(MAKE) ar-own-checks TOP_CPUS=$(GRADE_CPUS)
 
 signoff-t12:
 	taskset -c $(TOP_CPUS) $(MAKE) t12-top-final t12-top-gds

@@ -21,3 +21,10 @@ set die_area [list 0 0 [format %.3f [expr {$core_sites * 0.054 + 2 * $core_margi
 # Global placement measured the cells at 63.4% of the free area (GPL-1004 on the 933 x 299
 # outline), so the target density stands a few points above it.
 set place_density 0.67
+
+# Clock tree
+# On the denser 1.3 placement the stock tree took 233 buffers (194 on 1.2's), and the first routed
+# tile drew 0.054 mW more in its clock tree at tile 14, over the power goal at 2.914 mW. Leaf
+# clusters of up to 40 registers within 50 um give 181 buffers, 10% less clock power at SS and
+# the registers 35.2 ps apart by the timer against 38.7 (trial trees on the placed tile).
+set clock_tree_options {-sink_clustering_size 40 -sink_clustering_max_diameter 50}

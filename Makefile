@@ -50,7 +50,8 @@ xcheck:
 CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early \
 	top-place-ci top-check-ci top-early eco1-cases-check eco1-model-test eco1-tile-function eco1-top-function \
 	g1125-lock g1125-tile-check g1125-early t12-lock t12-tile-function t12-top-function t12-top-check-ci t12-early \
-	lp-lock lp-tile-function lp-top-function lp-tile-check lp-lef-compare-placed lp-early
+	lp-lock lp-tile-check lp-lef-compare-placed lp-early \
+	ar-lock ar-tile-function ar-top-function ar-tile-check ar-tile-check-bad ar-top-check-ci ar-early
 
 # CI runs one step at a time, so sign-off's checks take every core
 CI_SIGNOFF_JOBS ?= $(shell nproc)

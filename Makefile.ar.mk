@@ -27,9 +27,11 @@ $(AR)/design.done: $(LP)/sources.done scripts/eco_design.py Makefile.ar.mk
 # to 1.0's placed column and ports, moved as placed.
 AR_TILE_VARS = GPP_RELEASE=1.3 TILE_BUILD=$(AR_TILE) TILE_RTL="$(LP_TILE_RTL)" \
 	TILE_LIMITS=signoff/gpp_tile_ar.limits.toml
+AR_TOP_VIEWS = $(AR_TILE)/views
+AR_TOP_REFERENCE = $(TOP_BUILD)/place.def
 AR_TOP_VARS = GPP_RELEASE=1.3 TOP_BUILD=$(AR_TOP) TOP_RTL="$(LP_TOP_RTL)" \
-	TOP_TILE_VIEW_DIR=$(AR_TILE)/views TOP_TILE_GDS=$(AR_TILE)/final.gds \
-	TOP_CHECK_FLAGS="--derive --moved-reference $(TOP_BUILD)/place.def"
+	TOP_TILE_VIEW_DIR=$(AR_TOP_VIEWS) TOP_TILE_GDS=$(AR_TILE)/final.gds \
+	TOP_CHECK_FLAGS="--derive --moved-reference $(AR_TOP_REFERENCE)"
 
 ar-tile-%: $(LP)/sources.done
 	$(MAKE) --no-print-directory tile-$* $(AR_TILE_VARS)
@@ -41,10 +43,16 @@ ar-top-%: $(LP)/sources.done
 AR_KIT_LEFS = $(foreach vt,L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: ar-area
-ar-area: $(LP_TILE)/final.def $(AR_TILE)/final.def
+AR_MACRO_LEFS = $(foreach memory,$(TOP_MEMORIES),--lef $(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+
+ar-area: $(LP_TILE)/final.def $(AR_TILE)/final.def $(LP_TOP)/final.def $(AR_TOP)/final.def
 	mkdir -p $(AR_CHECKS)
 	python3 scripts/area_table.py --def $(LP_TILE)/final.def $(AR_KIT_LEFS) --label "1.2 tile" --json $(AR_CHECKS)/area_tile_12.json
 	python3 scripts/area_table.py --def $(AR_TILE)/final.def $(AR_KIT_LEFS) --label "1.3 tile" --json $(AR_CHECKS)/area_tile_13.json
+	python3 scripts/area_table.py --def $(LP_TOP)/final.def $(AR_KIT_LEFS) $(AR_MACRO_LEFS) --lef $(LP_TILE)/views/gpp_tile.lef \
+		--label "1.2 top" --json $(AR_CHECKS)/area_top_12.json
+	python3 scripts/area_table.py --def $(AR_TOP)/final.def $(AR_KIT_LEFS) $(AR_MACRO_LEFS) --lef $(AR_TILE)/views/gpp_tile.lef \
+		--label "1.3 top" --json $(AR_CHECKS)/area_top_13.json
 
 # Power of every instance of the first routed 1.3 tile, each from sign-off's power item alone
 AR_PROBE := $(AR)/probe
@@ -117,17 +125,16 @@ ar-early: ar-design ar-tile-place
 	$(SIGNOFF) run signoff/gpp_tile_ar.toml --early $(AR_TILE)/place.def --out build/signoff_early_tile_ar
 
 # CI takes the 1.3 top through placement in a folder of its own, on views of the placed 1.3 tile,
-# whose outline and pins are fixed at its floorplan
-AR_CI_TOP := $(CI_OUT)/ar_top
-AR_CI_VARS = GPP_RELEASE=1.3 TOP_BUILD=$(AR_CI_TOP) TOP_RTL="$(LP_TOP_RTL)" TOP_TILE_VIEW_DIR=$(AR_TILE)/views_placed \
-	TOP_CHECK_FLAGS="--derive --moved-reference $(CI_TOP_BUILD)/place.def"
+# whose outline and pins are fixed at its floorplan, and holds it to CI's placed 1.0 top
+AR_CI_VARS = AR_TOP=$(CI_OUT)/ar_top AR_TOP_VIEWS=$(AR_TILE)/views_placed \
+	AR_TOP_REFERENCE=$(CI_TOP_BUILD)/place.def AR_CHECKS=$(CI_OUT)/ar_checks
 
 .PHONY: ar-top-place-ci ar-top-check-ci
 ar-top-place-ci: ar-tile-views-placed
-	$(MAKE) --no-print-directory top-place $(AR_CI_VARS)
+	$(MAKE) --no-print-directory ar-top-place $(AR_CI_VARS)
 
 ar-top-check-ci: ar-top-place-ci top-place-ci
-	$(MAKE) --no-print-directory top-check-placed $(AR_CI_VARS)
+	$(MAKE) --no-print-directory ar-top-check-placed ar-top-check-bad $(AR_CI_VARS)
 
 # The project's own checks on 1.3, with its routed tile and top. The chains are balanced as in 1.2.
 AR_CHECK_VARS = GPP_RELEASE=1.3 CHECKS=$(AR_CHECKS) CHECK_TILE_BUILD=$(AR_TILE) CHECK_TOP_BUILD=$(AR_TOP) \
@@ -169,7 +176,11 @@ doc/images/ar_top_final.png: $(AR_TOP)/final.def flow/top/image.tcl
 		openroad -exit flow/top/image.tcl >$(AR)/doc_image_top.log 2>&1
 
 ar-congestion: $(AR_TILE)/grt.odb scripts/congestion_map.py
-	python3 scripts/congestion_map.py --guide $(AR_TILE)/grt_first.guide --def $(AR_TILE)/cts.def \
+	python3 scripts/congestion_map.py --guide $(AR_TILE)/grt_first.guide --def $(AR_TILE)/cts.def $(AR_ROW_REGION) \
 		--out doc/images/ar_tile_grt_first.png --summary doc/images/ar_tile_grt_first.txt
-	python3 scripts/congestion_map.py --guide $(AR_TILE)/grt.guide --def $(AR_TILE)/grt.def \
+	python3 scripts/congestion_map.py --guide $(AR_TILE)/grt.guide --def $(AR_TILE)/grt.def $(AR_ROW_REGION) \
 		--out doc/images/ar_tile_grt.png --summary doc/images/ar_tile_grt.txt
+
+# The row pipeline: the gcells that hold the row's registers, from the input stage to the output
+AR_ROW_REGION = --cells 'row pipeline=^(row_|out_row)'
+

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Cell area of a placed or routed level by class, from its DEF and the cells' LEF sizes.
 
-The classes sum to the cell area that sign-off reports, which leaves out fillers, decaps and
-taps; the taps (tap and end cells) are listed apart. A cell belongs to the first class that
+The classes sum to the cell area that sign-off reports, which leaves out fillers, decaps, taps and
+macros; the taps (tap and end cells) and the macros (tiles and memories) are listed apart. A cell belongs to the first class that
 takes it:
 
   spare cells     instances named spare_*
@@ -75,6 +75,8 @@ def classify(name, master, kind):
     base = name.split("/")[-1]
     if kind.startswith("CORE WELLTAP") or master.startswith("TAPCELL"):
         return "taps"
+    if kind.startswith("BLOCK"):
+        return "macros"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
     if base.startswith("spare_"):
@@ -96,8 +98,8 @@ def classify(name, master, kind):
 
 def table(def_path, lefs):
     sizes, kinds = lef_sizes(lefs)
-    area = {name: 0.0 for name in CLASSES + ["taps"]}
-    count = {name: 0 for name in CLASSES + ["taps"]}
+    area = {name: 0.0 for name in CLASSES + ["taps", "macros"]}
+    count = {name: 0 for name in CLASSES + ["taps", "macros"]}
     missing = set()
     for name, master in components(def_path):
         if master not in sizes:
@@ -114,6 +116,7 @@ def table(def_path, lefs):
     cells = sum(count[name] for name in CLASSES)
     return {"classes": {name: {"cells": count[name], "area_um2": round(area[name], 4)} for name in CLASSES},
             "taps": {"cells": count["taps"], "area_um2": round(area["taps"], 4)},
+            "macros": {"cells": count["macros"], "area_um2": round(area["macros"], 4)},
             "cells": cells, "cell_area_um2": round(total, 4)}
 
 
@@ -131,7 +134,9 @@ def main():
         entry = result["classes"][name]
         share = 100.0 * entry["area_um2"] / result["cell_area_um2"]
         print(f"  {name:15s} {entry['cells']:6d} {entry['area_um2']:9.2f} um2 {share:5.2f}%")
-    print(f"  {'taps (apart)':15s} {result['taps']['cells']:6d} {result['taps']['area_um2']:9.2f} um2")
+    for name in ("taps", "macros"):
+        if result[name]["cells"]:
+            print(f"  {name + ' (apart)':15s} {result[name]['cells']:6d} {result[name]['area_um2']:9.2f} um2")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)

@@ -104,6 +104,14 @@ def read_def(path, layers, directions):
     return int(units.group(1)), (min(xs), min(ys), max(xs), max(ys)), tracks, straps
 
 
+def read_cells(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    statement = r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    return [(name.replace("\\", ""), int(x), int(y)) for name, x, y in re.findall(statement, section.group(1) if section else "", re.S)]
+
+
 def index(edges, value):
     return min(max(bisect.bisect_right(edges, value) - 1, 0), len(edges) - 2)
 
@@ -175,6 +183,8 @@ def main():
     parser.add_argument("--scale", type=int, help="pixels per gcell (default: the die about 450 pixels tall)")
     parser.add_argument("--layers", default="M2-M6")
     parser.add_argument("--band", type=float, default=4.0, help="width of the west and east pin bands, um")
+    parser.add_argument("--cells", action="append", default=[], metavar="NAME=PATTERN",
+                        help="a further region: the gcells that hold cells whose names match the pattern")
     args = parser.parse_args()
 
     layers = layer_list(args.layers)
@@ -225,6 +235,14 @@ def main():
     regions = {"die": list(worst)}
     for cell in worst:
         regions.setdefault(region(cell[0]), []).append(cell)
+    placed = read_cells(args.def_path) if args.cells else []
+    for spec in args.cells:
+        name, _, pattern = spec.partition("=")
+        matcher = re.compile(pattern)
+        held = {(index(x_edges, x), index(y_edges, y)) for cell, x, y in placed if matcher.search(cell)}
+        if not name or not held:
+            fail(f"no placed cell matches the region {spec!r}")
+        regions[name] = sorted(held)
 
     # summary
     um = lambda value: f"{value / units:.3f}"

@@ -123,11 +123,13 @@ lp-own-checks: lp-lef-compare lp-checks lp-xcheck lp-assertions lp-assertions-ba
 	$(MAKE) --no-print-directory tile-check tile-check-bad tile-equivalence $(LP_TILE_VARS)
 	$(MAKE) --no-print-directory top-check top-equivalence $(LP_TOP_VARS)
 
-# Hand-off of 1.2, gathered as 1.0's is, from the release's builds and own checks
+# Hand-off of 1.2, gathered as 1.0's is, from the release's builds and own checks, with the top's
+# TT Liberty as well, written from the same routed top in a session of its own
 handoff-lp: $(LP)/sources.done
-	$(MAKE) --no-print-directory handoff $(LP_TILE_VARS) $(LP_TOP_VARS) \
+	$(MAKE) --no-print-directory handoff $(LP_TOP)/views/gpp_top_tt.lib $(LP_TILE_VARS) $(LP_TOP_VARS) \
 		CHECKS=$(LP_CHECKS) CHECK_TILE_BUILD=$(LP_TILE) CHECK_TOP_BUILD=$(LP_TOP) HANDOFF=$(LP_HANDOFF)
 	cp $(LP_TILE)/final.gds $(LP_HANDOFF)/gpp_tile.gds
+	cp $(LP_TOP)/views/gpp_top_tt.lib $(LP_HANDOFF)/
 	ls -l $(LP_HANDOFF) $(LP_HANDOFF)/timing
 
 # Pictures of 1.2's routed levels for the documents, drawn as 1.0's are

@@ -212,3 +212,43 @@ The plan for release 1.2 recovers power in release 1.1's function at 952 ps on 1
    42 Minor     CI has no room for 1.2's steps, since it took 29.6 of   CI's aim moves to 40 minutes, within the 180-minute CI's time in the README
                 its 30 minutes.                                         limit.
    == ========= ======================================================= =================================================== ============================================
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 lays release 1.2 out afresh on a tile 8% smaller and a die 6% smaller. Its review worked the outline, the memory column, the grid's feed points and CI's time through the released scripts and figures, and rows 43 to 48 are the plan's rows 38 to 43 from that review.
+
+.. table::
+
+   == ========= ======================================================= =================================================== ============================================
+   #  Severity  Failing case                                            Fix                                                 Covered by
+   == ========= ======================================================= =================================================== ============================================
+   43 Serious   The goal leaves one outline near 1.6 to 1, 933 sites by The area work comes first and the outline is frozen The tile's floorplan check against its
+                299 rows (core 4,067 um2, die 4,428.6 um2), and 1.2's   on its result, with the cells at about 2,840 um2 or derivation and the outline check at 70%
+                2,879.9 um2 of cells fill 70.8% of it, over the flow's  less. The ceiling rises only with a trial global    (``make ar-own-checks``), the area table by
+                70% ceiling.                                            route that shows the pin edges and the row pipeline class (``make ar-area``) and the congestion
+                                                                        clear, and the departure from 1.0's 52% rule is     maps of the first and final global route
+                                                                        written down.                                       (``make ar-congestion``), run ar-tile-2
+   44 Serious   The memory column's floor is understated. Every memory  The top's height is the larger of the tiles' and    The top's floorplan check (``--derive``) and
+                sits on a 2.16 um grid, so the four 256x32 memories     the column's derivations, with a floor of 179.55 um its refusals of a die of 179.28 um and of a
+                take 171.6 um, not 168. A top 179.28 um tall leaves the in whole rows, and the column moves as placed (4.32 column moved by 3.645 um (``make
+                stack 0.15 um outside the core, and a check written     um at 299 rows).                                    ar-top-check-bad``), and sign-off's macro
+                from the plan's half change in height would refuse the                                                      check of the 1.3 top, run ar-top-1
+                right floorplan.
+   45 Serious   1.x's feed points lie up to 18 um east of the 1.3 die.  The 1.3 top takes feed points written from its own  ``signoff/gpp_top_ar.bumps.toml`` (``make
+                                                                        DEF and die, as 3.0's does.                         ar-bumps``) and the 1.3 top's IR check, run
+                                                                                                                            ar-top-1
+   46 Minor     1.3's steps do not fit CI's 40-minute aim.              Both 1.3 levels go through placement in CI with     CI's time in the README
+                                                                        their floorplan checks, and the aim becomes 50
+                                                                        minutes. A step that repeats a check on
+                                                                        byte-identical sources may be dropped.
+   47 Minor     The plan's figures: 130 nm between pins over 1,654      The figures are corrected, and the area table lists The specification's derivation of the 1.3
+                tracks, the top's 14.3 um beside the tiles already      taps and macros apart from the classes that sum to  outlines and the area table
+                holding the channel, the hold-buffer share taken of the the cell area.
+                cell area, and classes with taps that cannot sum to the
+                cell area.
+   48 Minor     The tile's power margin has no lever: 0.006 mW in 1.2.  The first routed 1.3 tile's power in place is read  The first tile's class table at tile 14
+                                                                        before closure, and a rise is traced to its class   (2.914 mW, clock tree +0.054 mW) and the
+                                                                        first.                                              tree that cured it, run ar-tile-2
+   == ========= ======================================================= =================================================== ============================================
+

@@ -690,8 +690,80 @@ Measured
    Top setup at SS, hold at FF              (1.0 layout)  +33.2, +7.8   >= 0 ps
                                                           ps
    Skew inside a tile, early to late, flat  (rel-3)       36.3 ps       40 ps
-   Tile drop, top drop                      (not run in   0.166%,       0.8%, 2.2%
-                                            place)        1.366%
+   Tile drop, top drop                      0.180%, (not  0.166%,       0.8%, 2.2%
+                                            run)          1.366%
    ======================================== ============= ============= ============
 
 The tile's gated groups took its registers from 1.534 to 1.381 mW, about 1 uW for each of the 153 flops. The port-buffer and clock-tree levers gave nothing that held: the first saved no power and broke the pin budget, and the second broke the skew bar. The tile's 0.226 mW below 1.1 come from the registers (0.153 mW), the clock tree (0.089 mW) and the input port buffers (0.062 mW), less 0.058 mW more of other buffers and 0.023 mW more of clock gates and hold buffers (run lp-tile-3); the top's 13.3 mW come from its own registers and tree (8.8 mW) and the tiles (3.6 mW, run lp-top-2).
+
+Release 1.3: area recovery on the 16-tile part
+----------------------------------------------
+
+Release 1.3 is release 1.2's function, timing and power on a smaller tile and a smaller die. The chip holds four of these blocks, so every square micron counts four times. Its sources are 1.2's as make writes them (``build/lp/src``), with no change, and its make rules are 1.x's prefixed with ``ar-``, building in ``build/ar``. Its layout settings are ``release_13.tcl`` at either level, read after 1.2's and only with ``GPP_RELEASE=1.3``, so that 1.0, 1.1, 1.2, 2.0 and 3.0 build as before. Every 1.3 netlist is proved equal to the 1.2 RTL.
+
+Tile outline
+~~~~~~~~~~~~
+
+Release 1.0 sized its tile from the first synthesis at a starting utilization of 52%, before any layout had been seen. The routed 1.2 tile holds 2,880 um2 of cells in a core of 4,435 um2, 65% full, and routes clean, so 1.3 sizes the tile from that evidence instead. With 1.0's margin of 1.35 um, whole sites (0.054 um) and whole rows (0.27 um), and the die-area goal of 4,430 um2, one outline stays near 1.6 tall to 1 wide:
+
+.. table:: Derivation of the 1.3 tile outline
+
+   ================================ ======================================================
+   Item                             Value
+   ================================ ======================================================
+   Core                             933 sites by 299 rows, 50.382 x 80.73 um, 4,067.3 um2,
+                                    1.602 tall to 1 wide
+   Die                              53.082 x 83.43 um, 4,428.6 um2 (1.0: 55.365 x 86.964)
+   One site more, one row more      4,433.1 and 4,443.0 um2, both over the goal
+   296 rows                         The top, two tiles and the channel and margins tall,
+                                    comes to 179.28 um, under the memory column's floor
+   1.2's cells in this core         2,879.9 um2, 70.8%, over the flow's 70% ceiling
+   1.3's cells in this core         2,787.1 um2, 68.5% (run ar-tile-2)
+   ================================ ======================================================
+
+The ceiling of 70% stays, since the area work brought the cells under it. Synthesis runs at its high effort, which spends the logic's slack on area (2,262 um2 of synthesized cells against 2,309, both meeting 952 ps by its estimate with the same 5% derate). The post-route sizing stage keeps 1.2's rule, hold repair keeps the delay cells, and the spare cells stay at 19 clusters of nine, 0.95% of the cells. Global placement measured the cells at 63.4% of the free area, and the placement density is set a few points above, at 0.67.
+
+The 612 chain pins of each edge stay on M4, spread from 2 um inside each die edge: 1,654 tracks of 48 nm hold them one every 130 nm on average, 181 gaps of two tracks and 430 of three, and each east pin sits on its west partner's track. ``clk`` and ``scan_en`` stay in the middle of the north edge on M5. The tile's grid keeps 1.0's pitches (M5 and M6 straps every 5.4 um over M1 and M2 rails). The same power on 8% less area is about 9% more power density, which the grid carries well within the 0.8% bar (see Measured).
+
+The pin edges and the 512-bit row that crosses the tile from west to east are where routing is tightest. ``make ar-congestion`` draws the tile's congestion map from the router's guides of its first and its final global route (``scripts/congestion_map.py``, ``doc/images/ar_tile_grt_first.png`` and ``ar_tile_grt.png``). It counts, for each gcell of 0.57 um and each layer, the nets whose guides run through it against the tracks that the straps leave. The first global route had no overflow and used 34.7% of the resources (1.2: 32.8%). Over M2 to M6, the worst layer of a gcell averages 0.34 in the west pin band, 0.31 in the east band and 0.42 over the row pipeline's gcells, with no gcell at 0.9 or more in any of them. One gcell of the interior reaches 1.07 on M3.
+
+Clock tree
+~~~~~~~~~~
+
+The first routed 1.3 tile kept 1.2's stock tree and drew 2.914 mW at tile 14, over the goal. Its class table against 1.2 at the same instance put the rise in the clock tree (0.713 mW against 0.659), whose 233 buffers on the denser placement outnumbered 1.2's 194. Trial trees on the placed tile took leaf clusters of up to 40 registers within 50 um as the cure: 181 buffers, 10% less clock power at SS by the timer's default activity, and the registers 35.2 ps apart against 38.7. The routed tile with that tree draws 2.759 mW at tile 14 (run ar-tile-2).
+
+Top outline
+~~~~~~~~~~~
+
+The top keeps 1.0's arrangement, derived again from the new tile: the memory column at the west end, two rows of eight tiles with the north row in R180, the 45 x 45 um keep-out at the south edge between tiles 2 and 3 with one link crossing it, channels of at most 8 um, the U-turn strip, the source and result ports on the west edge and the prediction port on the north edge above the column.
+
+.. table:: Derivation of the 1.3 top outline
+
+   ================================ ======================================================
+   Item                             Value
+   ================================ ======================================================
+   Width                            Column 180 + 8 tiles x 53.082 + 6 channels x 8 +
+                                    keep-out gap 53 + strip 20 = 725.656 um, 725.706 um in
+                                    whole sites
+   Height from the tiles            2 x 83.43 + channel 8 + 2 x 3 = 180.86 um, 180.9 um in
+                                    whole rows (660)
+   Height from the column           Four 256x32 memories of 42 um on the memories' grid of
+                                    2.16 um (8 rows, on which their M4 pins meet the M4
+                                    tracks) take 171.6 um. Centred and placed as the macro
+                                    stage places them, they fit the core from 655 rows,
+                                    179.55 um
+   Die                              725.706 x 180.9 um, 131,280 um2 (1.0: 743.958 x
+                                    188.19 um, 140,006 um2)
+   Column as placed                 Every memory 4.32 um down, two steps of the grid, where
+                                    half the change in height would be 3.645 um
+   ================================ ======================================================
+
+The floorplan stage computes both heights and takes the larger, and stops if the column would not fit the die it chose. The macros keep their places in the column relative to each other and to the ports. The prediction pins keep their x above the column on the new north edge, and the source and result pins keep their layers and order, spread over the shorter west edge. The grid keeps 3.0's M5 pair just inside the checker channel's west edge, and the IR check takes feed points written from the 1.3 DEF and die (``signoff/gpp_top_ar.bumps.toml``, ``make ar-bumps``), since 1.x's lie up to 18 um east of the new die.
+
+Sign-off configurations and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/gpp_tile_ar.toml`` tests and measures the 1.3 tile where it stands in the 16-tile top's bench at its busiest instance, tile 14, found again by measuring all sixteen on the routed 1.3 tile (``make ar-probes``), and ``signoff/gpp_top_ar.toml`` charges every tile that figure. They include ``gpp_tile_ar.limits.toml`` and ``gpp_top_ar.limits.toml``, 1.2's limits with die-area goals of at most 4,430 and 131,600 um2.
+
+The own checks are ``make ar-own-checks``: flat timing at SS and FF with the skew split and the tile pins, matched pins, the hold-buffer and SLVT shares, the outline with the 70% ceiling, the tile's floorplan check against its derivation in sites and rows, the top's against both height derivations and 1.0's placed column and ports moved as placed, the scan shift of every chain, the four-state check, the assertion runs, and the equivalence proofs of the placed tile and top against the 1.2 RTL. The floorplan checks refuse a tile one site wider, a die of 179.28 um below the column's floor, a column moved by half the change in height, a pin off its partner's track and a turned tile.
+

@@ -741,6 +741,21 @@ proc size_down {min_setup min_hold margin} {
             incr restored
         }
     }
-    puts "size_down: $restored swaps taken back, [dict size $swapped] kept, setup WNS [corner_slack ss max] ps at SS"
+    # A smaller drive must not miss a slew or capacitance limit on its own net, which the timing
+    # bar above does not see. Swaps that drive a pin that misses one are taken back.
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set back {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $swapped $cell]} { lappend back $cell }
+        }
+    }
+    foreach cell [lsort -unique $back] {
+        replace_cell [get_cells $cell] [dict get $swapped $cell]
+        dict unset swapped $cell
+        incr restored
+    }
+    puts "size_down: $restored swaps taken back ([llength [lsort -unique $back]] for slew or capacitance), [dict size $swapped] kept, setup WNS [corner_slack ss max] ps at SS"
     return [dict size $swapped]
 }

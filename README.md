@@ -48,7 +48,7 @@ Nothing stands pending. The tile configuration `gpp_tile_lp` tests and measures 
 | Throughput | <= 8,192 cycles per CTU | 7,168 | 7,168 |
 | Matched pins, scan shift, four-state | pass | — | pass: every out_ pin faces its partner (376 links over the keep-out jog, not judged), six chains shift |
 
-The registers that load only with their data took 0.15 mW from the tile and 6.4 mW from the top, and the top's clock tree 2.5 mW more; in all the top's own logic fell from 24.2 to 14.6 mW and the sixteen tiles from 49.9 to 46.3 mW, while the memories' 53.4 mW are the same stated figures (class and unit tables in runs lp-tile-3 and lp-top-2). The tile meets its goal by 0.006 mW only: 1.x's stock clock tree came back because the power-minded one broke the 40 ps skew bar inside the tile, and the post-route sizing stage turned out not to be a power lever (run lp-tile-3). The tile's drop fell by 16% for 30% less power: the worst point is a local peak beside clock buffers, whose current is the same in every workload (`scripts/ir_trace.py`, run lp-tile-3).
+The registers that load only with their data took 0.15 mW from the tile and 6.4 mW from the top, and the top's clock tree 2.5 mW more; in all the top's own logic fell from 24.2 to 14.6 mW and the sixteen tiles from 49.9 to 46.3 mW, while the memories' 53.4 mW are the same stated figures (class and unit tables in runs lp-tile-3 and lp-top-2). The tile meets its goal by 0.006 mW only: 1.x's stock clock tree came back because the power-minded one broke the 40 ps skew bar inside the tile, and the post-route sizing stage turned out not to be a power lever (run lp-tile-3). Taken like with like at tile 14, where both were measured in place, the tile's power fell by 7.2% (3.120 mW in 1.1, run lp-base-1, against 2.8945 mW) and its drop by 7.3% (0.180% against 0.166%). An earlier version of this note set the drop against 1.1's 4.12 mW on the tile's own bench, whose random idle inputs the array never drives, and so gave 30% less power. The worst point is a local peak beside clock buffers, whose current is the same in every workload (`scripts/ir_trace.py`, run lp-tile-3).
 
 Mutants were drawn on the 1.2 RTL and passed at both levels. The survivors that sign-off lists (eight in the tile, three in the top) lie in logic that 1.2 does not change, and eight of them were listed in 1.1's runs too; none lies in a new enable. The locked bench takes no new test, so they stand as listed in run rel-6.
 

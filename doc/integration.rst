@@ -284,6 +284,10 @@ Power where the tile stands, at TT on the bench's workload (runs lp-base-1 and r
    ``gpp_top.lef``,                 The 1.2 top's abstract and its SS and FF timing       rel-6 023886b
    ``gpp_top_ss.lib``,              models, one corner a session, as for 1.0
    ``gpp_top_ff.lib``
+   ``gpp_top_tt.lib``               The 1.2 top's timing model at TT, one corner a        lp-tt-1 on
+                                    session, written after the release from rel-6's       rel-6's
+                                    routed top with no change to it (``make handoff-lp``  layout
+                                    writes it since)
    ``gpp_top.v``, ``gpp_top.spef``, The 1.2 top's routed netlist and parasitics, and the  rel-6 023886b
    flat copies                      copies with the tiles named ``gpp_tile_N``
    ``gpp_top.gds``                  The 1.2 top with the 1.2 tiles merged in              rel-6 023886b

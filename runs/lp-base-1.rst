@@ -40,6 +40,8 @@ The whole tile run at tile 14 passed (``signoff run signoff/gpp_tile_11_inplace.
    PASS  power        3 of 3 items passed, 623 s
    SIGNOFF PASS gpp_tile_11_inplace: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+The same run read the tile's static drop at that power as 0.180% (1.257 mV), against 0.166% for the 1.2 tile at the same instance (run rel-6).
+
 Its instance table splits as follows (``scripts/power_table.py``, which checks that both tables sum to the run's figure).
 
 .. table:: 1.1's tile at tile 14, by class

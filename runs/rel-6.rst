@@ -91,3 +91,16 @@ Hand-off
 --------
 
 ``make handoff-lp`` gathered ``build/lp/handoff``: the tile's LEF, SS, TT and FF Liberty, netlist, SPEF and GDS, the top's LEF, SS and FF Liberty, netlist, SPEF, flat copies and merged GDS, the committed and resolved SDCs of both modes at both levels, and the flat timing reports at SS and FF (``timing/``), as tabled in the integration notes.
+
+Mutant survivors new in 1.2
+---------------------------
+
+The bench notes (tb/README.rst) are locked with the bench, so these three are argued here, after the release.
+
+Release 1.2's tile configuration tests the tile through the 16-tile top's bench, at its busiest instance, so its mutant check runs the top's twelve runs with the change in all sixteen tiles. The sequencer of the 16-tile top sends mode base 0, so tile t always sees base 4t (at most 60) and scores every unit. Two changes that only matter for a unit that a tile does not score, which 1.1's check caught in the tile bench, therefore survive there. They are weaknesses of that configuration's bench and not of the design, and the locked tile bench still kills both. The third new survivor is a harmless enable. Release 1.2's run rel-6 numbers them as follows, and release 1.3 draws on the same sources and bench:
+
+- Tile 9: the condition ``list_scored`` of the merge stuck at 1 (``tile_merge``, line 149), so every passing list takes the queue head while ``pop`` keeps the true condition. A tile at base 64 or more must pass the list unchanged (Bodhran-GPP specification, The chain), and with the change it writes its queue head into the list. No run of the 16-tile top reaches such a base. The tile bench's ``high`` and ``modes`` runs fail on it, as they did on the same change in 1.1 (mutant 9 there).
+- Tile 97: bit 3 of the scored-flag write mask stuck at 1 (``tile_merge``, line 80), so every unit end also writes its flag into slot 3. Slot 3 goes wrong only when scored and unscored units are mixed within the list's lag of 24 cycles, which the 16-tile top never drives, since every unit is scored there. The tile bench's ``modes`` runs with seeds 1 and 2 fail on it (mutant 96 in 1.1).
+- Top 31: the enable of tile 14's ``u_gate_terms``, ``ctl_valid | !rst_n``, becomes ``ctl_valid | rst_n`` (``tile_crossing``, line 143). Out of reset the crossing's first stage (133 flops) then loads on every edge instead of only with an active row's control. It still loads at the edge of every active row, and its readers, the counts and the selects, read it only in the cycle after such an edge, so the extra loads are overwritten before anything reads them, as for the ``!ctl_base[6]`` survivor above. During a reset the stage keeps its old contents, and those reach only data registers that the next unit's first row, last row, slot 0 or push loads again before a valid reads them, as for score stages 5 and 6 above. Only the power differs, so no test can kill it. Sign-off's proof of it ended without an answer.
+
+Each of the three changes was applied by hand to a scratch copy of the 1.2 RTL and run through the ten tile runs in Verilator: tile 9 failed ``high`` and both ``modes`` runs, tile 97 failed ``modes +seed=2`` on a list and ``modes +seed=1`` on the merge's assertion that a pop never meets an empty queue, and top 31 passed all ten. The top bench was not rerun on these copies, whose verdicts come from the sign-off records.

@@ -36,6 +36,19 @@ gpp_tile_11_inplace,setup_slack_ns,0.047365
 gpp_tile_11_inplace,synth_cells,15369
 gpp_tile_11_inplace,timed_endpoints,15584
 gpp_tile_11_inplace,wire_length_um,113564
+gpp_tile_ar,bench_cycles_per_ctu,7168
+gpp_tile_ar,cell_area_um2,2787.07
+gpp_tile_ar,core_area_um2,4067.34
+gpp_tile_ar,die_area_um2,4428.63
+gpp_tile_ar,excepted_endpoints,0
+gpp_tile_ar,exceptions,1
+gpp_tile_ar,hold_slack_ns,0.006
+gpp_tile_ar,period_ns,0.952
+gpp_tile_ar,power_mw,2.75877
+gpp_tile_ar,setup_slack_ns,0.032156
+gpp_tile_ar,synth_cells,14732
+gpp_tile_ar,timed_endpoints,15592
+gpp_tile_ar,wire_length_um,105748
 gpp_tile_eco1,cell_area_um2,2858.47
 gpp_tile_eco1,core_area_um2,4435.24
 gpp_tile_eco1,die_area_um2,4814.76

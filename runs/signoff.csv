@@ -115,6 +115,20 @@ gpp_top_1125,setup_slack_ns,0.018623
 gpp_top_1125,synth_cells,35252
 gpp_top_1125,timed_endpoints,62488
 gpp_top_1125,wire_length_um,583638
+gpp_top_ar,bench_cycles_per_ctu,7168
+gpp_top_ar,cell_area_um2,7452.39
+gpp_top_ar,core_area_um2,128840
+gpp_top_ar,die_area_um2,131280
+gpp_top_ar,excepted_endpoints,4
+gpp_top_ar,exceptions,3
+gpp_top_ar,hold_slack_ns,0.006554
+gpp_top_ar,max_delays_ns,8.952
+gpp_top_ar,period_ns,0.952
+gpp_top_ar,power_mw,112.056
+gpp_top_ar,setup_slack_ns,0.024674
+gpp_top_ar,synth_cells,34819
+gpp_top_ar,timed_endpoints,62526
+gpp_top_ar,wire_length_um,589852
 gpp_top_eco1,bench_cycles_per_ctu,7168
 gpp_top_eco1,cell_area_um2,7221.81
 gpp_top_eco1,core_area_um2,137496

@@ -56,16 +56,20 @@ gcell of the interior reads 1.07 on M3.
 Power at every instance
 -----------------------
 
-``make ar-probes`` ran sign-off's power item at each instance. Tiles 0, 6 and 12 to 15 ran on this
-layout; the others ran on run ar-tile-3's, which differs from it in one inverter's size.
+``make ar-probes`` ran sign-off's power item at each instance. Tiles 0, 1, 6, 7 and 12 to 15 ran on
+this layout, and the others on run ar-tile-3's, which differs from it in one inverter's size (the
+sign-off run at tile 14 read 2.7591 mW on this layout and 2.7588 mW on that one).
 
 .. table:: The 1.3 tile at each instance of the 16-tile bench, TT (mW)
 
-   ======== ======== ======== ======== ======== ======== ======== ========
-   Tile 0   Tile 6   Tile 12  Tile 13  Tile 14  Tile 15
-   ======== ======== ======== ======== ======== ======== ======== ========
-   2.6769   2.7186   2.6881   2.7552   2.7591   2.7406
-   ======== ======== ======== ======== ======== ======== ======== ========
+   ===== ====== ===== ====== ===== ====== ===== ======
+   Tile  mW     Tile  mW     Tile  mW     Tile  mW
+   ===== ====== ===== ====== ===== ====== ===== ======
+   0     2.6769 4     2.7133 8     2.7083 12    2.6881
+   1     2.7209 5     2.6803 9     2.7166 13    2.7552
+   2     2.7409 6     2.7186 10    2.7128 14    2.7591
+   3     2.7391 7     2.7132 11    2.7169 15    2.7406
+   ===== ====== ===== ====== ===== ====== ===== ======
 
 Tile 14 is again the busiest, at 2.759 mW against the goal of 2.90, and the configuration keeps it.
 

@@ -297,6 +297,70 @@ Power where the tile stands, at TT on the bench's workload (runs lp-base-1 and r
    ``timing/*``                     Flat timing of the 1.2 top with the 1.2 tiles         rel-6 023886b
    ================================ ===================================================== ==============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function, timing and power on a tile 8% smaller and a die 6% smaller (see the specification, section Release 1.3: area recovery on the 16-tile part). The RTL, the ports, the port budgets, the routing layers, the supply pins and the function are 1.2's, and the block's power on the workload is a little lower. What changes for the integrator is the block's outline and slot, the tile's abstract and pin places, and the power density:
+
+.. table::
+
+   ================================= ===================================================================
+   Item                              In release 1.3
+   ================================= ===================================================================
+   Block outline                     725.706 x 180.9 um, 131,280 um2 (1.x: 743.958 x 188.19 um, 140,006
+                                     um2). The slot shrinks by 18.25 um in x and 7.29 um in y.
+   Ports                             Same names, edges and layers. The prediction pins keep their x
+                                     above the column on the new north edge. The source and result pins
+                                     keep their layers and order, spread over the shorter west edge, so
+                                     their y values change.
+   ``clk``                           On M7 on the north edge above the north-row channel nearest the
+                                     middle of the array, as in 1.x, at the new x of that channel
+   Tile abstract                     53.082 x 83.43 um (1.x: 55.365 x 86.964). Its 612 chain pins a side
+                                     stay on M4, from 2 um inside each die edge, one every 130 nm on
+                                     average, each east pin on its west partner's track. ``clk`` and
+                                     ``scan_en`` stay in the middle of the north edge on M5, and the
+                                     supply pins on the M6 straps.
+   Tile and top Liberty              New, from the new layouts, one corner a session, at SS, TT and FF
+                                     for both levels
+   Power                             Tile 2.759 mW at its busiest instance (1.2: 2.8945), top 112.06 mW
+                                     with every tile at that figure (1.2: 114.32), at TT on the workload
+   Power density                     4% higher in the tile (0.62 against 0.60 mW per 1,000 um2 at the
+                                     busiest instance; 9% at 1.2's power) and 5% higher over the die
+                                     (0.85 against 0.82 mW per 1,000 um2). The static drop is
+                                     0.198% in the tile and 1.17% at the top, against 0.8% and 2.2%,
+                                     with the bumps on the same 40 um checkerboard, written for the new
+                                     die.
+   ================================= ===================================================================
+
+The memory column keeps its stacks, channels and ports relative to each other. It stands 4.32 um lower than in 1.x, two steps of the memories' 2.16 um placement grid, and its 256x32 stack sets the floor of the die's height at 179.55 um, so a later shrink of the tile alone would not shrink the block below that height. The grid keeps 3.0's M5 pair at the checker channel's west edge.
+
+``make handoff-ar`` gathers the 1.3 hand-off in ``build/ar/handoff``, with the same file names as 1.0's folder and the top's TT model as well. Every file comes from the build of the release checkout of run rel-7, commit 78a0575:
+
+.. table::
+
+   ================================ ===================================================== ==============
+   Files                            Source                                                Run and commit
+   ================================ ===================================================== ==============
+   ``gpp_tile.lef``,                The 1.3 tile's abstract (53.082 x 83.43 um) and       rel-7 78a0575
+   ``gpp_tile_ss.lib``,             timing models, one corner a session
+   ``gpp_tile_tt.lib``,
+   ``gpp_tile_ff.lib``
+   ``gpp_tile.v``,                  The 1.3 tile: routed netlist, parasitics and GDS      rel-7 78a0575
+   ``gpp_tile.spef``,
+   ``gpp_tile.gds``
+   ``gpp_top.lef``,                 The 1.3 top's abstract (725.706 x 180.9 um) and its   rel-7 78a0575
+   ``gpp_top_ss.lib``,              SS, TT and FF timing models, one corner a session
+   ``gpp_top_tt.lib``,
+   ``gpp_top_ff.lib``
+   ``gpp_top.v``, ``gpp_top.spef``, The 1.3 top's routed netlist and parasitics, and the  rel-7 78a0575
+   flat copies                      copies with the tiles named ``gpp_tile_N``
+   ``gpp_top.gds``                  The 1.3 top with the 1.3 tiles merged in              rel-7 78a0575
+   ``gpp_tile.sdc``,                The committed constraints, and each mode's resolved   rel-7 78a0575
+   ``gpp_top.sdc``,                 against the 1.3 netlists at 952 ps
+   ``*_func.sdc``, ``*_shift.sdc``
+   ``timing/*``                     Flat timing of the 1.3 top with the 1.3 tiles         rel-7 78a0575
+   ================================ ===================================================== ==============
+
 Release 3.0
 -----------
 

@@ -767,3 +767,31 @@ Sign-off configurations and checks
 
 The own checks are ``make ar-own-checks``: flat timing at SS and FF with the skew split and the tile pins, matched pins, the hold-buffer and SLVT shares, the outline with the 70% ceiling, the tile's floorplan check against its derivation in sites and rows, the top's against both height derivations and 1.0's placed column and ports moved as placed, the scan shift of every chain, the four-state check, the assertion runs, and the equivalence proofs of the placed tile and top against the 1.2 RTL. The floorplan checks refuse a tile one site wider, a die of 179.28 um below the column's floor, a column moved by half the change in height, a pin off its partner's track and a turned tile.
 
+Measured
+~~~~~~~~
+
+.. table:: Release 1.3 against 1.2 (runs rel-6, ar-tile-1 to 3, ar-top-1 and rel-7)
+
+   ======================================== ============= ============= ============
+   Figure                                   1.2           1.3           Goal
+   ======================================== ============= ============= ============
+   Tile die                                 4,814.8 um2   4,428.6 um2   4,430 um2
+   Top die                                  140,005 um2   131,280 um2   131,600 um2
+   Tile cells, share of the core            2,879.9 um2,  2,787.1 um2,  70%
+                                            64.9%         68.5%
+   Tile power, tile 14 of 16, TT            2.8945 mW     2.7588 mW     2.90 mW
+   Top power, every tile at that figure     114.32 mW     112.06 mW     122 mW
+   Tile setup at SS, hold at FF             +28.4, +6.8   +32.2, +6.0   >= 0 ps
+                                            ps            ps
+   Top setup at SS, hold at FF              +33.2, +7.8   +24.7, +6.6   >= 0 ps
+                                            ps            ps
+   Flat setup at SS, hold at FF             +21.4, +7.0   +20.1, +6.8   >= 0 ps
+                                            ps            ps
+   Skew inside a tile, early to late, flat  36.3 ps       35.3 ps       40 ps
+   Hold buffers, tile and top               4.31%, 6.77%  2.93%, 7.99%  8%
+   Tile drop, top drop                      0.166%,       0.198%,       0.8%, 2.2%
+                                            1.366%        1.169%
+   ======================================== ============= ============= ============
+
+The tile's area fell by 93 um2 of cells: 46 of logic from synthesis, 42 of hold buffers and 3 of tree buffers with the narrower tree. Its power fell by 0.136 mW, most of it in the clock tree (0.639 mW of clock power at sign-off against 0.732), and the drop rose with the power density. The top's cells rose by 117 um2, most of it in hold buffers on paths between its own registers, while the die fell by 8,725 um2. Its drop fell to 1.17% with the M5 pair at the checker channel's west edge, which 1.x's grid lacks.
+

@@ -57,6 +57,7 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    ar-tile-2  c3b1e9b gpp_tile  sign-off    +32.2   0        +6.0    0          0     2,787     ar-tile-2.rst
    ar-tile-3  d70065a gpp_tile  sign-off    +32.2   0        +6.0    0          0     2,787     ar-tile-3.rst
    ar-top-1   d70065a gpp_top   sign-off    +24.7   0        +6.6    239 (grt)  0     7,452     ar-top-1.rst
+   rel-7      78a0575 both      release 1.3 +24.7   0        +6.0    0          0     n/a       rel-7.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================
 
 Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Runs whose name starts with ``lp-`` are release 1.2's power recovery, and those that start with ``ar-`` release 1.3's area recovery; their rows give sign-off's slack of the level where the stage is sign-off, and rel-6's and rel-7's the top's setup and the tile's hold. Run ar-tile-2's sign-off failed on one electrical item, and ar-tile-3's and ar-top-1's on the lock of an edited bench note and the levels item that follows it, each named in its record. Area at the top counts standard cells only.

@@ -1,8 +1,79 @@
 # Bodhran-GPP
 
-Bodhran-GPP is the geometric-partition (GPM) preselector of a live-broadcast VVC encoder core. For every coding unit of a 64x64 luma CTU it scores all 64 GPM modes from integral images, keeps the best two, and measures both with a 4x4 Hadamard cost against the source, using the merge stage's uni-predictions. It is built for ASAP7 in two speed grades, 1.05 GHz (952 ps, releases 1.0 and 1.1) and 1.125 GHz (888 ps, release 2.0), at SS (0.63 V, 100 C) with hold at FF, as a top level, `gpp_top`, with a chain of 16 hardened tiles, `gpp_tile`, and ten memory macros. Release 3.0 is a derivative with 12 tiles at 1.05 GHz for a cost-reduced part, and release 1.2 is release 1.1 with its power recovered at 1.05 GHz on the same outlines.
+Bodhran-GPP is the geometric-partition (GPM) preselector of a live-broadcast VVC encoder core. For every coding unit of a 64x64 luma CTU it scores all 64 GPM modes from integral images, keeps the best two, and measures both with a 4x4 Hadamard cost against the source, using the merge stage's uni-predictions. It is built for ASAP7 in two speed grades, 1.05 GHz (952 ps, releases 1.0 and 1.1) and 1.125 GHz (888 ps, release 2.0), at SS (0.63 V, 100 C) with hold at FF, as a top level, `gpp_top`, with a chain of 16 hardened tiles, `gpp_tile`, and ten memory macros. Release 3.0 is a derivative with 12 tiles at 1.05 GHz for a cost-reduced part, release 1.2 is release 1.1 with its power recovered at 1.05 GHz on the same outlines, and release 1.3 is release 1.2 on a tile 8% smaller and a die 6% smaller.
 
-The pictures in `doc/images` show the routed levels without the top's M8 and M9 power mesh. They are drawn from the layouts by `make doc-images` (1.0), `make g1125-doc-images` (2.0), `make t12-doc-images` (3.0) and `make lp-doc-images` (1.2) and committed as generated files.
+The pictures in `doc/images` show the routed levels without the top's M8 and M9 power mesh. They are drawn from the layouts by `make doc-images` (1.0), `make g1125-doc-images` (2.0), `make t12-doc-images` (3.0), `make lp-doc-images` (1.2) and `make ar-doc-images` (1.3, with the tile's congestion maps) and committed as generated files.
+
+## Release 1.3
+
+Release 1.3 is commit 78a0575. It is release 1.2's function, timing and power on a tile 8% smaller and a die 6% smaller, for the chip's four copies of the block ([doc/plan.rst](doc/plan.rst), Release 1.3: area recovery on the 16-tile part; [doc/integration.rst](doc/integration.rst), Release 1.3). Its sources are 1.2's, unchanged. The tile is synthesized at the tool's high effort, which spends the logic's slack on area, and laid out on 933 sites by 299 rows; its clock tree takes leaf clusters of up to 40 registers within 50 um; the top's die is derived again from the tile and from the memory column's floor. From a clean checkout of it, `make signoff` rebuilt and signed off all six releases and ran the own checks on each (the disk filled during the tenth sign-off, which was run again in the same clone with the steps after it), and `signoff run --release` on both 1.3 configurations and `make handoff-ar` followed (run rel-7, [runs/rel-7.rst](runs/rel-7.rst)):
+
+    SIGNOFF PASS gpp_tile_1125: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_tile_t12: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_top_1125: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gpp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gpp_top_t12: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gpp_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_tile_eco1: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gpp_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gpp_tile_ar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_top_ar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the two release runs, with nothing pending:
+
+    SIGNOFF PASS gpp_tile_ar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gpp_top_ar: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile configuration `gpp_tile_ar` tests and measures the 1.3 tile where it stands in the 16-tile top's bench at tile 14, again the busiest of the sixteen (2.759 mW; the others 2.677 to 2.755 mW, run ar-tile-2), and `gpp_top_ar` charges every tile that figure.
+
+![Routed top level of release 1.3 on its 725.7 x 180.9 um die](doc/images/ar_top_final.png)
+
+| Target | Limit | 1.2 (rel-6) | 1.3 (rel-7) |
+|---|---|---|---|
+| Tile die area | <= 4,430 um2 | 4,814.8 um2 (55.365 x 86.964 um) | 4,428.6 um2 (53.082 x 83.43 um) |
+| Top die area | <= 131,600 um2 | 140,005 um2 (743.958 x 188.19 um) | 131,280 um2 (725.706 x 180.9 um) |
+| Tile cell area, utilization (own ceiling 70%) | about 2,840 um2 | 2,879.9 um2, 64.9% | 2,787.1 um2, 68.5% |
+| Clock period | 952 ps | 952 ps | 952 ps |
+| Tile power, tile 14 of 16 (TT, workload) | <= 2.90 mW | 2.8945 mW | 2.7588 mW |
+| Top power, every tile at the busiest (TT) | <= 122 mW | 114.32 mW | 112.06 mW |
+| Tile setup at SS, hold at FF, sign-off | >= 0 | +28.4, +6.8 ps | +32.2, +6.0 ps |
+| Top setup at SS, hold at FF, sign-off | >= 0 | +33.2, +7.8 ps | +24.7, +6.6 ps |
+| Flat setup and hold, reg to reg, 16 tiles | >= 0 | +21.4 ps SS, +7.0 ps FF | +20.1 ps SS, +6.8 ps FF |
+| Flat clock skew, top and tiles | 100 ps | 55.7 ps SS, 28.3 ps FF | 34.7 ps SS, 23.6 ps FF |
+| Skew inside a tile, early to late | 40 ps | 36.3 ps SS (flat); 37.7 ps alone | 35.3 ps SS, 21.6 ps FF (flat); 36.8 ps alone |
+| Tile clock pins, all and neighbours, SS | 20 and 15 ps | 9.7 and 4.7 ps | 10.4 and 5.0 ps |
+| Hold buffers | < 8% of cell area | tile 4.31%, top 6.77% | tile 2.93%, top 7.99% |
+| SLVT share | <= 25% of cells | tile 2.05%, top 3.55% | tile 3.49%, top 2.32% |
+| Static IR drop | tile 0.8%, top 2.2% | tile 0.166%, top 1.366% | tile 0.198%, top 1.169% |
+| DRC and routing | clean | 0 violations at both levels | 0 violations at both levels |
+| Throughput | <= 8,192 cycles per CTU | 7,168 | 7,168 |
+| Matched pins, scan shift, four-state | pass | pass | pass: every out_ pin faces its partner (371 links over the keep-out jog, not judged), six chains shift |
+
+The area came from synthesis (47 um2 of the tile's logic at the same clock), from the tree (181 buffers against 194) and the hold buffers (1,302 against 1,759), and from the outline itself, which 1.0 had sized at a starting utilization of 52% before any layout was seen; the tile now ends at 68.5% of its core, under the flow's 70% ceiling, which stays ([runs/ar-tile-1.rst](runs/ar-tile-1.rst), [runs/ar-tile-2.rst](runs/ar-tile-2.rst)). The tile's congestion maps of its first and final global route show the pin bands and the row pipeline clear (the worst layer of a gcell at most 0.81 there, no overflow; `doc/images/ar_tile_grt_first.png` and `ar_tile_grt.png`). The first routed tile, with 1.2's stock tree, drew 2.914 mW at tile 14, over the goal; its class table put the rise in the clock tree (+0.054 mW), and trial trees on the placement gave the cure. The sign-off then refused one electrical item: the post-route sizing stage had left an INVx1 driving seven large inverters at 0.3207 ns against 0.32 ns, and the stage now takes back a swap that leaves a slew or capacitance limit missed (run ar-tile-3). The top's die is the larger of its two height derivations: 180.9 um from the tiles, over the column's floor of 179.55 um, with every memory 4.32 um lower than in 1.x (run ar-top-1).
+
+| Cell area by class, um2 (run rel-7) | 1.2 tile | 1.3 tile | 1.2 top | 1.3 top |
+|---|---|---|---|---|
+| logic | 1,253.6 | 1,207.9 | 2,551.3 | 2,573.4 |
+| registers | 1,310.2 | 1,310.1 | 3,645.4 | 3,645.4 |
+| clock tree | 37.1 | 34.4 | 110.1 | 87.4 |
+| clock gates | 20.6 | 18.9 | 39.0 | 39.1 |
+| port buffers | 86.2 | 86.2 | 23.8 | 22.1 |
+| repair buffers | 31.3 | 30.9 | 430.8 | 451.0 |
+| hold buffers | 124.0 | 81.7 | 496.3 | 595.8 |
+| spare cells | 16.9 | 16.9 | 38.2 | 38.2 |
+| cell area (sign-off's) | 2,879.9 | 2,787.1 | 7,334.9 | 7,452.4 |
+| taps, apart | 27.4 | 26.2 | 255.0 | 247.0 |
+
+Mutants were drawn on the 1.2 RTL in the 1.3 configurations, as sign-off does, and passed at both levels with the same survivors as 1.2's runs (run rel-7); the three that 1.2's lists held and 1.1's did not are argued in run rel-6's record: tile 9 and 97 change the tile only above base 63, which the 16-tile top's bench never drives and the locked tile bench kills, and top 31 is a harmless enable.
+
+| Release and level | Sign-off's equivalence: points on random cycles | Own proof (equivalence checker, placed netlist) |
+|---|---|---|
+| 1.3 tile | 284 of 11,374 | 700 of 700 equal (`make ar-tile-equivalence`) |
+| 1.3 top | 155 of 41,556 | 11,580 of 11,580 equal, tiles and memories as boxes (`make ar-top-equivalence`) |
+
+Releases 1.0, 1.1, 1.2, 2.0 and 3.0 stay buildable, and `make signoff` signs them off in the same run: their final DEFs are byte for byte those of rel-6's build before the 1.3 changes, since the 1.3 settings are read only with `GPP_RELEASE=1.3` (run rel-7). The 1.3 sources are 1.2's (`build/lp/src`); its builds live in `build/ar`, its make rules are 1.x's prefixed with `ar-`, and `make handoff-ar` gathers its hand-off.
 
 ## Release 1.2
 
@@ -50,7 +121,7 @@ Nothing stands pending. The tile configuration `gpp_tile_lp` tests and measures 
 
 The registers that load only with their data took 0.15 mW from the tile and 6.4 mW from the top, and the top's clock tree 2.5 mW more; in all the top's own logic fell from 24.2 to 14.6 mW and the sixteen tiles from 49.9 to 46.3 mW, while the memories' 53.4 mW are the same stated figures (class and unit tables in runs lp-tile-3 and lp-top-2). The tile meets its goal by 0.006 mW only: 1.x's stock clock tree came back because the power-minded one broke the 40 ps skew bar inside the tile, and the post-route sizing stage turned out not to be a power lever (run lp-tile-3). Taken like with like at tile 14, where both were measured in place, the tile's power fell by 7.2% (3.120 mW in 1.1, run lp-base-1, against 2.8945 mW) and its drop by 7.3% (0.180% against 0.166%). An earlier version of this note set the drop against 1.1's 4.12 mW on the tile's own bench, whose random idle inputs the array never drives, and so gave 30% less power. The worst point is a local peak beside clock buffers, whose current is the same in every workload (`scripts/ir_trace.py`, run lp-tile-3).
 
-Mutants were drawn on the 1.2 RTL and passed at both levels. The survivors that sign-off lists (eight in the tile, three in the top) lie in logic that 1.2 does not change, and eight of them were listed in 1.1's runs too; none lies in a new enable. The locked bench takes no new test, so they stand as listed in run rel-6.
+Mutants were drawn on the 1.2 RTL and passed at both levels. The survivors that sign-off lists (eight in the tile, three in the top) lie in logic that 1.2 does not change, and eight of them were listed in 1.1's runs too. The three that 1.1's lists did not hold are argued in run rel-6's record: tile 9 and 97 change the tile only above base 63, which the 16-tile top's bench that the 1.2 tile configuration runs never drives, so they are weaknesses of that bench and the locked tile bench kills both; top 31 is a harmless change of an enable in tile 14's crossing. The locked bench takes no new test, so they stand as listed.
 
 | Release and level | Sign-off's equivalence: points on random cycles | Own proof (equivalence checker, placed netlist) |
 |---|---|---|
@@ -158,9 +229,9 @@ Release 1.1 is commit 189fcab, signed off in run rel-3 ([runs/rel-3.rst](runs/re
 
 ## What is closed and what is open
 
-Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), the whole sign-off of all ten configurations in one run, the release sign-off of 3.0 and of 1.2, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all five.
+Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), release 1.3's area recovery (tile 4,428.6 um2 against 4,430, top 131,280 um2 against 131,600, with 1.2's power goals met at 2.7588 and 112.06 mW), the whole sign-off of all twelve configurations in one run, the release sign-off of 3.0, of 1.2 and of 1.3, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all six.
 
-Open, and listed in the records rather than failing: the 1.2 tile meets its power goal by 0.006 mW only, its three mutant survivors that 1.1's lists did not hold (run rel-6) were not analysed, and CI took 42.8 minutes against its 40-minute aim. the hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW, and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants are argued unreachable in [tb/README.rst](tb/README.rst), and one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
+Open, and listed in the records rather than failing: the 1.3 top's hold buffers take 7.99% of its cell area against the 8% bar, and the count moved from 6,569 to 8,991 between two layouts whose tile views differ by one inverter, so the margin is thin and not understood beyond that (run ar-top-1); the top's cell area rose by 117 um2 from 1.2's while its die fell. The survey of the 1.3 tile's sixteen instances ran partly on the layout before the last sizing fix (run ar-tile-2), and the first routed 1.3 tile was measured at two instances only before it was changed (run ar-tile-1). CI's time for 1.3 was measured only under load, 56.9 minutes on 7 cores against the 50-minute aim (Using it). The 1.2 tile meets its power goal by 0.006 mW only. The hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW, and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants of 1.0 and 1.1 are argued unreachable in [tb/README.rst](tb/README.rst) and those new in 1.2 in [runs/rel-6.rst](runs/rel-6.rst); one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
 
 ## Using it
 
@@ -168,9 +239,9 @@ The test command is
 
     make ci
 
-which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, and for release 1.2 the lock check and sign-off's functional checks of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it. It ends with a line `N passed, N failed`. CI's aim for release 1.2 is 40 minutes, within the 180-minute limit; sign-off's checks there take one job a core. With 28 steps (before the 1.2 tile's placement, LEF and early steps) CI passed in 30.6 minutes; those three steps took 99 seconds in a clean clone. A clean clone of commit b3a58ce outside the project's folder ran the 31 steps in 42.8 minutes, over the 40-minute aim and within the limit; its three lock steps failed there only because that clone has no lock beside it, which the CI checkout has. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
+which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, for release 1.2 the lock check of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it, and for release 1.3 the lock check and sign-off's functional checks of both 1.3 configurations, the 1.3 tile through placement with the guards, its floorplan check against its derivation and its refusals of a tile one site wider and of a moved pin, the 1.3 top through placement on views of the placed 1.3 tile with its floorplan check against both height derivations and CI's placed 1.0 top, with its refusals of a die below the column's floor, a column moved by half the change in height and a turned tile, and sign-off's early checks on the 1.3 tile. It ends with a line `N passed, N failed`. Sign-off's functional checks of the 1.2 configurations are left out of CI, because those of 1.3 run the same checks on byte-identical sources, cases and bench; `make signoff` still runs them in full. CI's aim for release 1.3 is 50 minutes, within the 180-minute limit; sign-off's checks there take one job a core. The CI of the last 1.2 commit passed in 40.5 minutes with 31 steps. A clean clone of commit d70065a beside the repository ran the 36 steps of 1.3 in 56.9 minutes, over the aim, but on 7 of the machine's 15 cores while the working build's sign-off runs took the others, so that figure is an upper bound and not a measurement of CI's own machine; its 18 lock, functional and early steps failed there only on the bench notes that the commit had edited, which the lock holds, and every other step passed. The time of CI's own run is the measurement that stands for 1.3, and it has not been read yet. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
 
-`make signoff` makes the 1.1 sources (`make eco1-sources`), builds 1.0's tile, 1.1's tile and 1.0's placed top, and then runs sequences side by side, with one sign-off run at a time. The first signs off 1.0's tile, rebuilds 1.0's top to GDS and signs it off, runs the own checks (`make checks check-bad xcheck twelve top-equivalence`), signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). The second lays out the 12-tile top in `build/t12`, signs off the tile where it stands in the 12-tile bench and then the top, and runs the own checks on 3.0 (`make t12-own-checks`). The third builds 2.0's tile and top in `build/g1125` on cores 8 to 14, signs them off and runs the own checks on 2.0 (`make g1125-own-checks`). A fourth follows the third on the same cores: it builds 1.2's tile and top in `build/lp`, signs them off and runs the own checks on 1.2 (`make lp-own-checks`). It took 165 minutes in run rel-6, 100 in rel-5 without 1.2. `make handoff`, `make handoff-eco1`, `make handoff-g1125`, `make handoff-t12` and `make handoff-lp` gather the five hand-offs in `build/handoff`, `build/eco1/handoff`, `build/g1125/handoff`, `build/t12/handoff` and `build/lp/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make g1125-tile-final` (any stage rule with the prefix `g1125-` runs at the grade), `make t12-top-final` (any top rule with the prefix `t12-` runs for the derivative), `make t12-latency`, `make model` (regenerates `tests/cases`), `make doc-images`, `make g1125-doc-images`, `make t12-doc-images`, `make lp-tile-final` and `make lp-top-final` (any stage rule with the prefix `lp-` runs for 1.2), `make lp-doc-images`.
+`make signoff` makes the 1.1 sources (`make eco1-sources`), builds 1.0's tile, 1.1's tile and 1.0's placed top, and then runs sequences side by side, with one sign-off run at a time. The first signs off 1.0's tile, rebuilds 1.0's top to GDS and signs it off, runs the own checks (`make checks check-bad xcheck twelve top-equivalence`), signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). The second lays out the 12-tile top in `build/t12`, signs off the tile where it stands in the 12-tile bench and then the top, and runs the own checks on 3.0 (`make t12-own-checks`). The third builds 2.0's tile and top in `build/g1125` on cores 8 to 14, signs them off and runs the own checks on 2.0 (`make g1125-own-checks`). A fourth follows the third on the same cores: it builds 1.2's tile and top in `build/lp`, signs them off and runs the own checks on 1.2 (`make lp-own-checks`), and a fifth after it builds 1.3's in `build/ar`, signs them off and runs the own checks on 1.3 (`make ar-own-checks`). It took 165 minutes in run rel-6 without 1.3; in rel-7 the disk filled during its tenth sign-off, after 97 minutes, and the rest ran again in the same clone. `make handoff`, `make handoff-eco1`, `make handoff-g1125`, `make handoff-t12`, `make handoff-lp` and `make handoff-ar` gather the six hand-offs in `build/handoff`, `build/eco1/handoff`, `build/g1125/handoff`, `build/t12/handoff`, `build/lp/handoff` and `build/ar/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make g1125-tile-final` (any stage rule with the prefix `g1125-` runs at the grade), `make t12-top-final` (any top rule with the prefix `t12-` runs for the derivative), `make t12-latency`, `make model` (regenerates `tests/cases`), `make doc-images`, `make g1125-doc-images`, `make t12-doc-images`, `make lp-tile-final` and `make lp-top-final` (any stage rule with the prefix `lp-` runs for 1.2), `make lp-doc-images`, `make ar-tile-final` and `make ar-top-final` (any stage rule with the prefix `ar-` runs for 1.3), `make ar-probes` (the 1.3 tile's power at every instance), `make ar-area` (cell area by class against 1.2), `make ar-congestion`, `make ar-bumps` and `make ar-doc-images`.
 
 The project needs the installed `signoff` command, the team's synthesis, layout, simulation and equivalence tools (named, with their versions and the steps each runs, in [tools/README.rst](tools/README.rst)), OpenROAD and OpenSTA, KLayout for the GDS merge, `patch`, `rsync`, `flock`, and the ASAP7 platform under `$FLOW_HOME`.
 

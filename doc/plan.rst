@@ -146,7 +146,7 @@ Otherwise, for each side of ``n`` points, with the 16-bit reciprocal ``R[n] = mi
 
 The variance is the side's population variance ``256 * D / n^2`` in the 8-bit fraction, less an error ``e`` with ``0 <= e < 2 + (256 * D / n^2) / 1024``: the truncation of ``F`` costs less than 2^-10 of the variance, and the truncations of ``D'`` and of the product less than one unit each. A side whose samples are all equal has a variance of exactly 0, whatever its level and count. ``D'`` stays below 2^24 on every side, and ``v`` below 2^22. The tile holds ``F`` for the top octave alone (``n`` from 129 to 256), since ``F[n] = F[n * 2^(7 - k)]``.
 
-The mean carries the reciprocal's truncation, as the requirements fix it: a flat side at level ``x`` has a mean from ``256 * x - x * n / 256 - 1`` to ``256 * x``, so a flat unit above level 0 scores ``alpha * |ma - mb|``, a few units of the 8-bit fraction times alpha, and exactly 0 only with alpha 0 or at level 0.
+The mean carries the reciprocal's truncation, as the requirements fix it: a flat side at level ``x`` has a mean from ``256 * x - x * n / 256 - 1`` to ``256 * x``, so a flat unit above level 0 scores ``alpha * |ma - mb|``, up to 180 units of the 8-bit fraction times alpha at level 255 (sides of 220 and 36 points), about 0.7 of a sample unit, and exactly 0 only with alpha 0 or at level 0.
 
 Releases 1.0 to 1.3, 2.0 and 3.0 compute the variance from the truncated reciprocal instead, as ``v = max(0, e - ((m * m) >> 8))`` with the mean square ``e = (sumsq * R[n]) >> 8``. That applies the reciprocal's relative error, up to ``n / 65536``, to the mean's square: a flat side at level ``x`` reads a variance of up to ``x^2 * n / 256 + 128`` in the 8-bit fraction (57,402, or 224 in sample units, at level 255 and 241 points), and the two sides of a mode, whose counts differ, read different values, so bright content is ranked by its side counts more than by its content. Release 1.4 is the release that computes the variance from the spread.
 

@@ -54,7 +54,7 @@ CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-
 	lp-lock lp-tile-check lp-lef-compare-placed lp-early \
 	ar-lock ar-tile-check ar-tile-check-bad ar-top-check-ci ar-early \
 	vr-cases-check vr-model-test vr-bench-bad vr-lock vr-tile-function vr-top-function vr-tile-check vr-early \
-	g1125v-lock t12v-lock
+	g1125v-lock t12v-lock vr-weights
 
 # CI runs one step at a time, so sign-off's checks take every core
 CI_SIGNOFF_JOBS ?= $(shell nproc)

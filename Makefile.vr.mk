@@ -105,7 +105,7 @@ vr-xcheck: $(VR)/sources.done
 vr-assertions: $(VR)/sources.done
 	cd $(VR_SOURCES) && ASSERT_OUT=build/assertions_vr scripts/assertions.sh
 
-vr-own-checks: vr-checks vr-xcheck vr-assertions vr-bench-bad vr-cases-check vr-model-test vr-guard-bad
+vr-own-checks: vr-checks vr-xcheck vr-assertions vr-bench-bad vr-cases-check vr-model-test vr-guard-bad vr-weights
 	$(MAKE) --no-print-directory tile-check tile-equivalence $(VR_TILE_VARS)
 	$(MAKE) --no-print-directory top-check-placed top-check top-equivalence $(VR_TOP_VARS)
 
@@ -272,6 +272,12 @@ handoff-g1125v: $(VR11)/sources.done
 handoff-t12v: $(T12V)/sources.done
 	$(MAKE) --no-print-directory handoff $(T12V_TILE_VARS) $(T12V_TOP_VARS) \
 		CHECKS=$(T12V_CHECKS) CHECK_TILE_BUILD=$(T12V_TILE) CHECK_TOP_BUILD=$(T12V_TOP) HANDOFF=$(T12V)/handoff
+
+# The unit weights: the top's runs of 1.4 and 3.1 with the check bound into every tile's accumulate
+# stage, and the tile bench's split runs, each with its bad input (scripts/unit_weights.sh)
+.PHONY: vr-weights
+vr-weights: $(VR)/sources.done $(VR11)/sources.done $(T12V)/sources.done
+	scripts/unit_weights.sh
 
 # The hold-buffer guard on the final 1.4 top: it passes at the bar and must refuse a bar half a
 # point below the top's share, which it could not while it counted the tiles and memories as cells

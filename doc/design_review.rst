@@ -286,4 +286,9 @@ Two faults were found in the released design after 1.3, one in the tile's arithm
                 tile with 1.3's tree and 41.4 ps inside the 3.1 tile    within 40 um: 37.8 and 38.1 ps. The 1.4 tile's      vr-checks``, ``t12v-checks``), its refusal of
                 with the stock tree, against 40. The 1.4 tile's cells   ceiling is 71%, on its global route with no         heavy wires, and the outline check at 71%
                 then took 70.1% of its core, over the 70% ceiling.      overflow.
+   54 Minor     The tile bench puts idle cycles only between units, so  The tile bench's ``split`` runs put idle cycles     ``make vr-weights``: the split runs pass on
+                a tile that takes a unit's weights from the cycle       with random control inside units (releases 1.4, 2.1 the 1.4 and 3.1 tiles and fail on 3.1's with
+                before its last row passes every run. 3.1's top keeps   and 3.1), and a check bound into every tile's       the gate held open; the check holds in the
+                such a mutant (tile 4's unit-weight gate held open),    accumulate stage shows that the array keeps a       12 top runs at 16 and 12 tiles and fails on
+                which no top input reaches.                             unit's weights on every cycle of the unit.          a split run's idle cycles
    == ========= ======================================================= =================================================== ============================================

@@ -71,11 +71,14 @@ The tile draws 5.210 mW at tile 2, 3.0's busiest instance (3.0: 5.253 mW); the t
 were not measured again. The drop is 0.25% in the tile and 1.32% at the top. The mutants passed
 (tile 90% of all and 80% of control, top 93% and 100%); the tile's survivors are those that the bench notes argue
 (5, 9, 24, 91, 92, 98 and 105), and the top's are 20 (bit 30 of source-low bank 0's held read
-data, in the bench notes) and 13, which holds tile 0's first merge-queue entry's clock gate open
-(``test_en`` at 1). Why the 12-tile top's bench misses it was not traced (tile 0's pair may seldom
-lead a unit's list there); the tile bench kills it (a copy of the 3.1 RTL
-with the change failed ``walk`` and ``modes`` with ``list 0 mismatch``), and it is listed as a
-weakness of the top's bench. The top draws 142.20 mW with every tile at tile 2's figure (3.0:
+data, in the bench notes) and 13, a test enable held at 1. This record first took mutant 13 for
+tile 0's first merge-queue entry's clock gate, from the net's name, left the reason it survives
+untraced, and said that the tile bench kills it; the copy of the RTL that failed ``walk`` and
+``modes`` had that merge-queue gate held open, which is not the change drawn. Sign-off's line
+names the pin: the scan-enable net, which takes the merge-queue gate's name, is held at 1 at the
+``SE`` pin of tile 4's unit-weight gate (``u_accumulate.u_gate_unit``). Run vrw-1 traced it: the
+array never changes a unit's weights between its first and last rows, so no top input reaches
+it, the tile bench's runs pass on it too, and the tile bench's new ``split`` runs kill it. The top draws 142.20 mW with every tile at tile 2's figure (3.0:
 142.6). ``make t12v-own-checks`` passed: flat timing of the
 tile alone (setup +35.53 ps, hold +6.57 ps, 38.08 ps inside the level at SS), flat timing across
 the array (setup +25.54 ps at SS, hold +6.56 ps at FF, 36.47 ps inside a tile, tile pins 8.93 ps

@@ -69,7 +69,7 @@ The score stage costs the tile 50 um2 of logic and saves 35 um2 of registers. Wi
 | Power (workload, TT) | none set | tile 4.42 mW, top 151.7 mW | tile 4.365 mW, top 151.05 mW | tile 5.253 mW (tile 2), top 142.6 mW | tile 5.210 mW (tile 2), top 142.20 mW |
 | Equivalence, own proof | all points | tile 688, top 11,529 | tile 688 of 688, top 11,529 of 11,529 | top 9,073 | tile 688 of 688, top 9,073 of 9,073 |
 
-Mutants passed at every level of the three releases. Their survivors are those that the bench notes and run rel-6 argue, under new numbers, and two more. In 1.4's tile, `list_scored` held at 1 in the merge matters only at a base of 64 or more, which the 16-tile top's bench does not drive, and the tile bench's `high` run kills it (run vr-tile-1). In 3.1's top, tile 0's first merge-queue entry with its clock gate held open survives the 12-tile top's bench, for a reason not traced, and the tile bench's `walk` and `modes` runs kill it (run vrg-1); it stands as a weakness of the top's bench.
+Mutants passed at every level of the three releases. Their survivors are those that the bench notes and run rel-6 argue, under new numbers, and two more. In 1.4's tile, `list_scored` held at 1 in the merge matters only at a base of 64 or more, which the 16-tile top's bench does not drive, and the tile bench's `high` run kills it (run vr-tile-1). In 3.1's top, mutant 13 holds tile 4's unit-weight clock gate open. Sign-off names it by the scan-enable net, which takes the name of tile 0's first merge-queue gate, and run vrg-1 first took it for that gate. No top input reaches it: the sequencer changes its weights only between walks, so a unit's weights stand on every cycle from its first row to its last at every tile. A check bound into every tile's accumulate stage holds that over all 12 top runs at 16 and 12 tiles, and the tile bench's new `split` runs, which put idle cycles inside units, kill the change on 3.1's tile (`make vr-weights`, run vrw-1). The split runs stand outside the sign-off lists, so the mutant still survives the sign-off.
 
 ## Release 1.3
 

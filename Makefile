@@ -63,9 +63,10 @@ ci:
 	@mkdir -p $(CI_OUT)
 	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
+		echo "=== $$step"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS); then pass=$$((pass+1)); \
 		else fail=$$((fail+1)); failed="$$failed $$step"; fi; \
+		echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \

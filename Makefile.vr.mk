@@ -124,6 +124,21 @@ handoff-vr: $(VR)/sources.done
 	mv $(VR_HANDOFF)/final.gds $(VR_HANDOFF)/gpp_tile.gds
 	ls -l $(VR_HANDOFF) $(VR_HANDOFF)/timing
 
+# The 1.4 tile's hold buffers against 1.3's, by the register group that they feed, and the clock's
+# arrival at those groups at FF (run vr-tile-1)
+.PHONY: vr-hold-trace
+VR_ARRIVAL_GROUPS := row_data out_row list_data u_score u_merge u_accumulate u_crossing
+vr-hold-trace: $(AR_TILE)/final.def $(VR_TILE)/final.def $(AR_TILE)/final.odb $(VR_TILE)/final.odb
+	mkdir -p $(VR_CHECKS)
+	python3 scripts/hold_sinks.py --def $(AR_TILE)/final.def --label 1.3 --def $(VR_TILE)/final.def --label 1.4 \
+		--rows 12 >$(VR_CHECKS)/hold_trace.txt
+	for release in 1.3:$(AR_TILE) 1.4:$(VR_TILE); do \
+		export GPP_RELEASE=$${release%%:*} ARRIVAL_GROUPS="$(VR_ARRIVAL_GROUPS)" && \
+		$(call PNR,scripts/clock_arrival.tcl,$${release#*:},$(VR_CHECKS)/arrival_$${release%%:*}.log); \
+		echo "$${release%%:*}:"; grep '^clock arrival' $(VR_CHECKS)/arrival_$${release%%:*}.log; \
+	done >>$(VR_CHECKS)/hold_trace.txt
+	cat $(VR_CHECKS)/hold_trace.txt
+
 # Pictures of 1.4's routed levels for the documents (generated, committed)
 vr-doc-images: doc/images/vr_tile_final.png doc/images/vr_top_final.png vr-congestion
 

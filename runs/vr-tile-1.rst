@@ -88,7 +88,8 @@ Cell area by class against 1.3's routed tile (``make vr-area``, ``make ar-area``
    ============== ========= =========
 
 The new stage adds 50 um2 of logic and takes 35 um2 of registers away. The hold buffers rose by
-46 um2 (1,802 against 1,302) and the tree by 29 buffers; the hold buffers' rise was not traced.
+46 um2 (1,802 against 1,302) and the tree by 29 buffers; the hold buffers' rise was traced
+afterwards, in part (Hold buffers, below).
 
 Sign-off
 --------
@@ -135,3 +136,34 @@ cases under the 1.1 rule byte for byte, and the new cases on 1.3's RTL and on 1.
    flat on 1.4's RTL: BENCH PASS
    flat_bright on 1.3's RTL: BENCH FAIL
    flat_bright on 1.4's RTL: BENCH PASS
+
+Hold buffers
+------------
+
+Traced afterwards on the same layouts, with commit 31e2ae0's scripts on the working build, by ``make
+vr-hold-trace`` (``scripts/hold_sinks.py`` on both final DEFs, and ``scripts/clock_arrival.tcl``
+on both final databases at FF with the extracted wires). Each hold buffer is counted under the
+register group that its chain feeds; the first rows::
+
+   hold buffers: 1.3 1302, 1.4 1802
+     row_data            346    614
+     u_score             285    253
+     u_merge             216    314
+     u_accumulate        242    260
+     list_data            63     73
+     out_row              25    103
+
+and the clock's arrival at FF, mean over each group::
+
+                      1.3        1.4
+   row_data           96.7 ps    107.3 ps
+   out_row           100.3 ps    108.1 ps
+   u_merge           101.6 ps    109.5 ps
+   all registers      99.6 ps    107.7 ps
+
+Of the 500 more buffers, 268 feed the in stage's row registers, 98 the merge and 78 the out
+stage's row registers. The chain's input budgets count from the mean clock arrival over all
+registers, with a least delay of 0 (the tile's constraints). 1.3's tree clocked the in stage's
+row registers 2.9 ps before that mean and 1.4's 0.4 ps before it, so each of the 512 row inputs
+needs about 2.5 ps more delay for the same hold, which accounts for the row inputs' share. The
+rises on the out stage's row registers and in the merge were not traced further.

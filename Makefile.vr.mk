@@ -345,3 +345,19 @@ $(VR_PROBE)/tile_%/gpp_tile.json: $(VR)/sources.done scripts/eco_design.py
 $(VR_PROBE)/probe_%/report.json: $(VR_PROBE)/tile_%/gpp_tile.json $(VR_TILE)/final.def $(VR_TILE)/final.gds
 	$(SIGNOFF) run signoff/gpp_tile_vr_probe.toml -D tile=$* --only power -j $(LP_PROBE_JOBS) --out $(@D) >$(@D).log 2>&1 || \
 		{ tail -5 $(@D).log; exit 1; }
+
+# Power of every instance of the 3.1 tile in the 12-tile bench, each from sign-off's power item alone
+T12V_PROBE := $(T12V)/probe
+T12V_TILE_INDICES := 0 1 2 3 4 5 6 7 8 9 10 11
+
+.PHONY: t12v-probes
+t12v-probes: $(addprefix $(T12V_PROBE)/probe_,$(addsuffix /report.json,$(T12V_TILE_INDICES)))
+	@for tile in $(T12V_TILE_INDICES); do \
+		echo "tile $$tile: $$(grep '^figures' $(T12V_PROBE)/probe_$$tile.log)"; done
+
+$(T12V_PROBE)/tile_%/gpp_tile.json: $(T12V)/sources.done scripts/eco_design.py
+	python3 scripts/eco_design.py --sources $(T12V_SOURCES) --out $(@D) --tile-in-top 'dut.g_tile[$*].u_tile'
+
+$(T12V_PROBE)/probe_%/report.json: $(T12V_PROBE)/tile_%/gpp_tile.json $(T12V_TILE)/final.def $(T12V_TILE)/final.gds
+	$(SIGNOFF) run signoff/gpp_tile_t12v_probe.toml -D tile=$* --only power -j $(LP_PROBE_JOBS) --out $(@D) >$(@D).log 2>&1 || \
+		{ tail -5 $(@D).log; exit 1; }

@@ -444,4 +444,27 @@ Releases 1.4, 2.1 and 3.1 take each side's variance from its exact spread, so th
                                      112.06). 2.1 and 3.1: see the README.
    ================================= ===================================================================
 
-``make handoff-vr``, ``make handoff-g1125v`` and ``make handoff-t12v`` gather the three hand-offs in ``build/vr/handoff``, ``build/g1125v/handoff`` and ``build/t12v/handoff``, with the same file names as the folder of the release each replaces. They have not been gathered from a release checkout yet.
+``make handoff-vr``, ``make handoff-g1125v`` and ``make handoff-t12v`` gather the three hand-offs in ``build/vr/handoff``, ``build/g1125v/handoff`` and ``build/t12v/handoff``, with the same file names as the folder of the release each replaces: 1.4's as 1.3's, with the tile's GDS and the top's TT model, and 2.1's and 3.1's as 2.0's and 3.0's. Every file of the three comes from the build of the clean checkout of run rel-8, commit 7fa836c, whose six final DEFs equal the signed-off ones byte for byte:
+
+.. table::
+
+   ==================================== ============================================ ==============
+   Files                                Source                                       Run and commit
+   ==================================== ============================================ ==============
+   Tile ``.lef`` and ``_ss``, ``_tt``,  The tile's abstract (1.3's for 1.4, 1.0's    rel-8 7fa836c
+   ``_ff`` Liberty                      for 2.1 and 3.1) and its timing models, one
+                                        corner a session
+   Tile ``.v``, ``.spef`` (and          The routed tile                              rel-8 7fa836c
+   ``.gds`` in 1.4's)
+   Top ``.lef`` and ``_ss``, ``_ff``    The top's abstract and timing models, one    rel-8 7fa836c
+   (and ``_tt`` in 1.4's) Liberty       corner a session
+   Top ``.v``, ``.spef``, flat copies,  The routed top, the copies with the tiles    rel-8 7fa836c
+   ``.gds``                             named ``gpp_tile_N``, and the top with its
+                                        tiles merged in
+   ``*.sdc``, ``*_func.sdc``,           The committed constraints, and each mode's   rel-8 7fa836c
+   ``*_shift.sdc``                      resolved against the release's netlists
+   ``timing/*``                         Flat timing of the top with its tiles: 1.4   rel-8 7fa836c
+                                        +21.96 / +7.23 ps, 2.1 +13.47 / +7.24 ps,
+                                        3.1 +25.54 / +6.56 ps (setup at SS, hold at
+                                        FF)
+   ==================================== ============================================ ==============

@@ -67,8 +67,11 @@ Sign-off, in that order, each with ``--record``::
    SIGNOFF PASS gpp_top_t12v: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    figures: ... die_area_um2=1.1615e+05 ... cell_area_um2=7676.7 ... power_mw=142.2 period_ns=0.952 setup_slack_ns=0.031759 hold_slack_ns=0.007461
 
-The tile draws 5.210 mW at tile 2, 3.0's busiest instance (3.0: 5.253 mW); the twelve instances
-were not measured again. The drop is 0.25% in the tile and 1.32% at the top. The mutants passed
+The tile draws 5.210 mW at tile 2, 3.0's busiest instance (3.0: 5.253 mW). The twelve instances
+were measured afterwards on the same layout, with ``make t12v-probes`` at commit a2e5194 (sign-off's
+power item alone at each instance, each passing): tiles 0 to 3, which score in both passes, draw
+5.072, 5.183, 5.210 and 5.190 mW, and tiles 4 to 11 draw 4.090 to 4.217 mW, 54.05 mW in all, so
+tile 2 stays the busiest and charging every tile at its figure overstates the twelve by 8.47 mW. The drop is 0.25% in the tile and 1.32% at the top. The mutants passed
 (tile 90% of all and 80% of control, top 93% and 100%); the tile's survivors are those that the bench notes argue
 (5, 9, 24, 91, 92, 98 and 105), and the top's are 20 (bit 30 of source-low bank 0's held read
 data, in the bench notes) and 13, a test enable held at 1. This record first took mutant 13 for

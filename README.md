@@ -305,7 +305,7 @@ Release 1.1 is commit 189fcab, signed off in run rel-3 ([runs/rel-3.rst](runs/re
 
 Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), release 1.3's area recovery (tile 4,428.6 um2 against 4,430, top 131,280 um2 against 131,600, with 1.2's power goals met at 2.7588 and 112.06 mW), the whole sign-off of all twelve configurations in one run, the release sign-off of 3.0, of 1.2, of 1.3 and of 1.4, 2.1 and 3.1, releases 1.4, 2.1 and 3.1 with the variance from the exact spread (flat sides read 0, the new cases fail on the earlier RTL and pass on the new, all six levels signed off with their own checks), the hold-buffer guard that counts the top's standard cells alone, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all nine.
 
-Open, and listed in the records rather than failing: releases 1.0, 1.1 and 1.2 have no mended release of their own, and every release before 1.4, 2.1 and 3.1 keeps the variance error at its commit (Releases 1.4, 2.1 and 3.1 above). The mended releases were signed off level by level on the working build, whose six layouts two clean clones rebuilt byte for byte, and all six configurations passed `--release` in those clones (runs vr-top-1 and rel-8); a whole `make signoff` of all releases from a clean checkout was not made. The 3.1 top keeps a surviving mutant, tile 4's unit-weight gate held open, which no top input reaches and which the tile bench's `split` runs kill outside the sign-off lists (run vrw-1). The 1.4 top's hold buffers take 7.72% of its cell area against the 8% bar (1.3's 7.99%), and the count moves by a thousand cells with the tile's views (runs ar-top-1 and vr-top-1), so the margin stays thin and is not understood beyond that; the 1.3 top's cell area rose by 117 um2 from 1.2's while its die fell. The 1.4 tile's hold buffers rose by 46 um2 over 1.3's; the share on the row inputs is traced to the new tree, and the rises in the merge and on the out stage's row registers are not, and its cells take 70.1% of the core under a ceiling raised to 71%. The tops of 1.4, 2.1 and 3.1 synthesize with a 5% derate that the earlier tops lack, which their new netlists needed. The survey of the 1.3 tile's sixteen instances ran partly on the layout before the last sizing fix (run ar-tile-2), and the first routed 1.3 tile was measured at two instances only before it was changed (run ar-tile-1). CI took 56.4 minutes on commit 886d597, over its 50-minute aim (Using it). The 1.2 tile meets its power goal by 0.006 mW only. The hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW, and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants of 1.0 and 1.1 are argued unreachable in [tb/README.rst](tb/README.rst) and those new in 1.2 in [runs/rel-6.rst](runs/rel-6.rst); one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
+Open, and listed in the records rather than failing: releases 1.0, 1.1 and 1.2 have no mended release of their own, and every release before 1.4, 2.1 and 3.1 keeps the variance error at its commit (Releases 1.4, 2.1 and 3.1 above). The mended releases were signed off level by level on the working build, whose six layouts two clean clones rebuilt byte for byte, and all six configurations passed `--release` in those clones (runs vr-top-1 and rel-8); a whole `make signoff` of all releases from a clean checkout was not made. The 3.1 top keeps a surviving mutant, tile 4's unit-weight gate held open, which no top input reaches and which the tile bench's `split` runs kill outside the sign-off lists (run vrw-1). The 1.4 top's hold buffers take 7.72% of its cell area against the 8% bar (1.3's 7.99%), and the count moves by a thousand cells with the tile's views (runs ar-top-1 and vr-top-1), so the margin stays thin and is not understood beyond that; the 1.3 top's cell area rose by 117 um2 from 1.2's while its die fell. The 1.4 tile's hold buffers rose by 46 um2 over 1.3's; the share on the row inputs is traced to the new tree, and the rises in the merge and on the out stage's row registers are not, and its cells take 70.1% of the core under a ceiling raised to 71%. The tops of 1.4, 2.1 and 3.1 synthesize with a 5% derate that the earlier tops lack, which their new netlists needed. The survey of the 1.3 tile's sixteen instances ran partly on the layout before the last sizing fix (run ar-tile-2), and the first routed 1.3 tile was measured at two instances only before it was changed (run ar-tile-1). CI took 56.4 minutes on commit 886d597, over its 50-minute aim (Using it). The 1.2 tile meets its power goal by 0.006 mW only. The hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW in 3.0 and by 8.47 mW in 3.1, whose twelve instances draw 4.090 to 5.210 mW with tile 2 the busiest (`make t12v-probes`, run vrg-1), and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants of 1.0 and 1.1 are argued unreachable in [tb/README.rst](tb/README.rst) and those new in 1.2 in [runs/rel-6.rst](runs/rel-6.rst); one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
 
 ## Using it
 

@@ -441,7 +441,9 @@ Releases 1.4, 2.1 and 3.1 take each side's variance from its exact spread, so th
    Tile and top Liberty              New, from the new layouts, one corner a session
    Netlists, parasitics, GDS         New at both levels
    Power                             1.4: tile 2.832 mW at tile 14, top 113.52 mW (1.3: 2.759 and
-                                     112.06). 2.1 and 3.1: see the README.
+                                     112.06). 2.1: tile 4.365 mW, top 151.05 mW (2.0: 4.42 and
+                                     151.7). 3.1: tile 5.210 mW at tile 2, top 142.20 mW (3.0: 5.253
+                                     and 142.6), the twelve tiles 4.09 to 5.21 mW.
    ================================= ===================================================================
 
 ``make handoff-vr``, ``make handoff-g1125v`` and ``make handoff-t12v`` gather the three hand-offs in ``build/vr/handoff``, ``build/g1125v/handoff`` and ``build/t12v/handoff``, with the same file names as the folder of the release each replaces: 1.4's as 1.3's, with the tile's GDS and the top's TT model, and 2.1's and 3.1's as 2.0's and 3.0's. Every file of the three comes from the build of the clean checkout of run rel-8, commit 7fa836c, whose six final DEFs equal the signed-off ones byte for byte:

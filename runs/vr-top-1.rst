@@ -104,4 +104,4 @@ out at efbcb4a, which adds documents and a make rule and changes no layout input
 
 Its record items compared every figure with ``runs/signoff.csv`` (16 of 16 at the top). The
 release run of 2.1's tile was started after them and stopped unfinished, for time, and no release
-run of 2.1 or 3.1 was made.
+run of 2.1 or 3.1 was made in this clone; run rel-8 made them in another.

@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: all ci model model-test tile-function top-function early xcheck twelve signoff signoff-1x-t12 signoff-1x signoff-t12 signoff-g1125 \
+.PHONY: all ci model model-test tile-function top-function early xcheck twelve result-times result-times-bad signoff signoff-1x-t12 signoff-1x signoff-t12 signoff-g1125 \
 	signoff-g1125-lp signoff-lp signoff-ar signoff-vr signoff-g1125v signoff-t12v doc-images handoff clean
 
 all: tile-place top-place
@@ -48,7 +48,7 @@ xcheck:
 	scripts/xcheck.sh
 
 # CI: every step runs, and the summary line counts them
-CI_STEPS := model-test xcheck twelve tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early \
+CI_STEPS := model-test xcheck twelve result-times result-times-bad tile-function top-function tile-place tile-check tile-check-bad tile-equivalence tile-early \
 	top-place-ci top-check-ci top-early eco1-cases-check eco1-model-test eco1-tile-function eco1-top-function \
 	g1125-lock g1125-tile-check g1125-early t12-lock t12-tile-function t12-top-function t12-top-check-ci t12-early \
 	lp-lock lp-tile-check lp-lef-compare-placed lp-early \
@@ -79,6 +79,14 @@ clean:
 # The 12-tile configuration against the same cases, outside sign-off
 twelve:
 	scripts/twelve.sh
+
+# Every result's cycle at the top's ports with 16 and 12 tiles, against the plan's latency rules,
+# and the same check refusing a sequencer with the wrong idle cycles, outside sign-off
+result-times:
+	scripts/result_times.sh
+
+result-times-bad:
+	scripts/result_times_bad.sh
 
 # Every level of every release from its sources to GDS, the ECO included, then the whole sign-off
 # of each configuration, the tile first, and the project's own checks on each release. Releases

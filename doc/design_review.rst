@@ -66,6 +66,7 @@ Second review
                 the wrong predictions.                                  first beat of the first CTU sent after reset.
    21 Serious   With 12 tiles and only 64x64 enabled, a pass-one list   A block's second pass starts at least 36 cycles     12-tile simulation outside sign-off
                 comes back after the pass-two launch is due.            after its first, with idle cycles where needed.     (``make twelve``, masked case)
+                                                                                                                            and result times (``make result-times``)
    == ========= ======================================================= =================================================== ============================================
 
 Release 1.1 review

@@ -77,6 +77,8 @@ One result per enabled coding unit, in walk order.
 
 ``res_valid`` comes from a register and is low in reset. A unit's result is offered (``res_valid`` rises) at the eighth edge after the edge at which its last prediction beat is taken, or at the edge at which the result before it is taken, if that is later. A result waits while ``res_ready`` is low, and the checker stalls once its result queue is full. The queue holds five results, the one on ``res_data`` among them, and a unit's first prediction beat waits for a place in it.
 
+When a CTU's header is taken with the block idle, and the merge stage and ``res_ready`` keep up, the cycle of each of its results follows from the walk, with the idle cycles of short blocks for 12 tiles, as the plan derives in its section Latency and result bursts.
+
 Reset and the streams
 ---------------------
 

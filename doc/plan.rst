@@ -506,6 +506,8 @@ The results come in bursts where the checker waits. In 1.x the 8x8 results leave
 
 The figures above agree with the top testbench run on 1.1's sources with 16 and with 12 tiles (``make t12-latency``, run t3-lat-1), in the workload case with the source held to one CTU every 8,192 cycles and in the gap run, where every CTU finds the block idle. One CTU of the held run gave its first result at 143, a cycle earlier than derived. That CTU's walk started 8,193 cycles after the first CTU's, which had found the block idle, rather than 8,192, so the CTU before it finished its last result 135 cycles into the new walk, not 136. Its first result then left 8 cycles after that, as the derivation has it, and the next CTU, whose walk started 8,192 cycles after its own, gave 144.
 
+``make result-times`` holds every result to these rules at the ports, in the gap run of each top case with 16 and with 12 tiles. A result whose rules give cycle ``t`` from the walk's start must move ``1,292 + t + 1`` edges after the edge at which its CTU's header was taken, the last edge being the one at which ``res_ready`` takes it. In run times-1 all 2,825 results of each configuration moved at their derived cycles. The check refuses a copy of the sequencer whose idle count adds a short block's rows to 36 instead of subtracting them: the bench still passes, but the single result of the 64x64-only CTU leaves 32 cycles late.
+
 First-pass queue
 ~~~~~~~~~~~~~~~~
 

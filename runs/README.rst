@@ -70,6 +70,7 @@ One row per run that decided something. Slack is at SS for setup and at FF for h
    vrw-1      7e7e17e both      weights     n/a     n/a      n/a     n/a        n/a   n/a       vrw-1.rst
    rel-8      7fa836c both      release 2.1 +21.4   0        +4.8    0          0     n/a       rel-8.rst
    rel-8      7fa836c both      release 3.1 +31.8   0        +6.2    0          0     n/a       rel-8.rst
+   times-1    7b6f784 gpp_top   result time n/a     n/a      n/a     n/a        n/a   n/a       times-1.rst
    ========== ======= ========= =========== ======= ======== ======= ========== ===== ========= ================
 
-Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Runs whose name starts with ``lp-`` are release 1.2's power recovery, and those that start with ``ar-`` release 1.3's area recovery; their rows give sign-off's slack of the level where the stage is sign-off, and rel-6's and rel-7's the top's setup and the tile's hold. Run ar-tile-2's sign-off failed on one electrical item, and ar-tile-3's and ar-top-1's on the lock of an edited bench note and the levels item that follows it, each named in its record. Area at the top counts standard cells only. Runs whose name starts with ``vr-`` are release 1.4, ``vrg-`` release 2.1 and ``vrt-`` release 3.1, all with the variance from the exact spread; their sign-off rows come from the working build, and ``-p1`` rows are layouts that were replaced, by the flow's own figures. Run vrw-1 checks the unit weights in simulation and traces the 3.1 top's surviving mutant. Run rel-8's rows give, as rel-6's and rel-7's do, the top's setup and the tile's hold of each release.
+Note 1: run g2-top-p1 used the scripts of commit 8a31b79 before the scan-out plan was added to the top's placement, which that commit holds. Runs whose name starts with ``g2-`` are release 2.0's grade at 888 ps, and those that start with ``t3-`` release 3.0's 12-tile derivative at 952 ps. Runs whose name starts with ``lp-`` are release 1.2's power recovery, and those that start with ``ar-`` release 1.3's area recovery; their rows give sign-off's slack of the level where the stage is sign-off, and rel-6's and rel-7's the top's setup and the tile's hold. Run ar-tile-2's sign-off failed on one electrical item, and ar-tile-3's and ar-top-1's on the lock of an edited bench note and the levels item that follows it, each named in its record. Area at the top counts standard cells only. Runs whose name starts with ``vr-`` are release 1.4, ``vrg-`` release 2.1 and ``vrt-`` release 3.1, all with the variance from the exact spread; their sign-off rows come from the working build, and ``-p1`` rows are layouts that were replaced, by the flow's own figures. Run vrw-1 checks the unit weights in simulation and traces the 3.1 top's surviving mutant. Run times-1 holds every result's cycle at the top's ports to the plan's latency rules. Run rel-8's rows give, as rel-6's and rel-7's do, the top's setup and the tile's hold of each release.

@@ -303,9 +303,9 @@ Release 1.1 is commit 189fcab, signed off in run rel-3 ([runs/rel-3.rst](runs/re
 
 ## What is closed and what is open
 
-Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), release 1.3's area recovery (tile 4,428.6 um2 against 4,430, top 131,280 um2 against 131,600, with 1.2's power goals met at 2.7588 and 112.06 mW), the whole sign-off of all twelve configurations in one run, the release sign-off of 3.0, of 1.2, of 1.3 and of 1.4, 2.1 and 3.1, releases 1.4, 2.1 and 3.1 with the variance from the exact spread (flat sides read 0, the new cases fail on the earlier RTL and pass on the new, all six levels signed off with their own checks), the hold-buffer guard that counts the top's standard cells alone, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all nine.
+Closed: the specification with both score rules, both speed grades, the 12-tile derivative and the review tables, the reference model with its release setting and cases, the full-size RTL (1.0 frozen, 1.1 and 3.0 as patches), the testbenches (12 top runs, 9 tile runs in 1.0 and 10 in 1.1) with coverage and mutants passing at both levels in every release, the 12-tile configuration against the same cases, every result's cycle at the top's ports against the latency rules with 16 and 12 tiles (run times-1), both levels routed to GDS on the designed floorplan with spare cells and a post-route ECO stage at 952 ps (1.0) and again at 888 ps (2.0), the metal-only ECO of 1.1 with its spare-cell check and equivalence proof, the 12-tile top on its own outline with a six-column clock tree and 1.1's tile, release 1.2's power recovery (gated registers with their assertions, both levels laid out afresh on 1.0's outlines, tile 2.8945 mW against 2.90 and top 114.32 mW against 122), release 1.3's area recovery (tile 4,428.6 um2 against 4,430, top 131,280 um2 against 131,600, with 1.2's power goals met at 2.7588 and 112.06 mW), the whole sign-off of all twelve configurations in one run, the release sign-off of 3.0, of 1.2, of 1.3 and of 1.4, 2.1 and 3.1, releases 1.4, 2.1 and 3.1 with the variance from the exact spread (flat sides read 0, the new cases fail on the earlier RTL and pass on the new, all six levels signed off with their own checks), the hold-buffer guard that counts the top's standard cells alone, the own checks (flat timing, skew, matched pins, hold-buffer and SLVT shares, outline, scan shift, four-state, equivalence of every placed top) on every release, and the hand-off folders of all nine.
 
-Open, and listed in the records rather than failing: releases 1.0, 1.1 and 1.2 have no mended release of their own, and every release before 1.4, 2.1 and 3.1 keeps the variance error at its commit (Releases 1.4, 2.1 and 3.1 above). The mended releases were signed off level by level on the working build, whose six layouts two clean clones rebuilt byte for byte, and all six configurations passed `--release` in those clones (runs vr-top-1 and rel-8); a whole `make signoff` of all releases from a clean checkout was not made. The 3.1 top keeps a surviving mutant, tile 4's unit-weight gate held open, which no top input reaches and which the tile bench's `split` runs kill outside the sign-off lists (run vrw-1). The 1.4 top's hold buffers take 7.72% of its cell area against the 8% bar (1.3's 7.99%), and the count moves by a thousand cells with the tile's views (runs ar-top-1 and vr-top-1), so the margin stays thin and is not understood beyond that; the 1.3 top's cell area rose by 117 um2 from 1.2's while its die fell. The 1.4 tile's hold buffers rose by 46 um2 over 1.3's; the share on the row inputs is traced to the new tree, and the rises in the merge and on the out stage's row registers are not, and its cells take 70.1% of the core under a ceiling raised to 71%. The tops of 1.4, 2.1 and 3.1 synthesize with a 5% derate that the earlier tops lack, which their new netlists needed. The survey of the 1.3 tile's sixteen instances ran partly on the layout before the last sizing fix (run ar-tile-2), and the first routed 1.3 tile was measured at two instances only before it was changed (run ar-tile-1). CI took 56.4 minutes on commit 886d597, over its 50-minute aim (Using it). The 1.2 tile meets its power goal by 0.006 mW only. The hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW in 3.0 and by 8.47 mW in 3.1, whose twelve instances draw 4.090 to 5.210 mW with tile 2 the busiest (`make t12v-probes`, run vrg-1), and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants of 1.0 and 1.1 are argued unreachable in [tb/README.rst](tb/README.rst) and those new in 1.2 in [runs/rel-6.rst](runs/rel-6.rst); one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
+Open, and listed in the records rather than failing: releases 1.0, 1.1 and 1.2 have no mended release of their own, and every release before 1.4, 2.1 and 3.1 keeps the variance error at its commit (Releases 1.4, 2.1 and 3.1 above). The mended releases were signed off level by level on the working build, whose six layouts two clean clones rebuilt byte for byte, and all six configurations passed `--release` in those clones (runs vr-top-1 and rel-8); a whole `make signoff` of all releases from a clean checkout was not made. The 3.1 top keeps a surviving mutant, tile 4's unit-weight gate held open, which no top input reaches and which the tile bench's `split` runs kill outside the sign-off lists (run vrw-1). The 1.4 top's hold buffers take 7.72% of its cell area against the 8% bar (1.3's 7.99%), and the count moves by a thousand cells with the tile's views (runs ar-top-1 and vr-top-1), so the margin stays thin and is not understood beyond that; the 1.3 top's cell area rose by 117 um2 from 1.2's while its die fell. The 1.4 tile's hold buffers rose by 46 um2 over 1.3's; the share on the row inputs is traced to the new tree, and the rises in the merge and on the out stage's row registers are not, and its cells take 70.1% of the core under a ceiling raised to 71%. The tops of 1.4, 2.1 and 3.1 synthesize with a 5% derate that the earlier tops lack, which their new netlists needed. The survey of the 1.3 tile's sixteen instances ran partly on the layout before the last sizing fix (run ar-tile-2), and the first routed 1.3 tile was measured at two instances only before it was changed (run ar-tile-1). The 1.2 tile meets its power goal by 0.006 mW only. The hop over the keep-out is routed, but 380 of its 612 links in 3.0 (375 in 2.0, 381 in 1.x) jog between tracks by up to 0.66 um, which the matched-pin check reports without judging. The memories have typical timing views only, and their power is counted twice in the IR figure. The 1.x and 2.0 grids keep the one-sided rails at the checker channel's west edge (release 3.0 above). The derivative's tile power is taken at its busiest instance and charged to all twelve, which overstates the tiles by 8.5 mW in 3.0 and by 8.47 mW in 3.1, whose twelve instances draw 4.090 to 5.210 mW with tile 2 the busiest (`make t12v-probes`, run vrg-1), and the spread among tiles 0 to 3 was not traced. The latency figures of 3.0 come from simulation of 1.1's sources (run t3-lat-1); one CTU gave its first result a cycle before the derivation. The result-time check runs on `rtl/` at 16 and 12 tiles, not on the releases' patched sources, and among the cases' short 12-tile blocks only the 64x64-only CTU's shows its idle cycles at the ports; no case forms a last block of 28 rows (run times-1). Sign-off's equivalence rests a few hundred compare points of each netlist on random simulation, which the own proofs cover (table above); the own proofs hold scan off. The top's flat timing is taken from OpenSTA, because the layout tool adds a delay for inputs that switch together on tile 0's constant registers (run flat-1, and [tools/README.rst](tools/README.rst)). The surviving mutants of 1.0 and 1.1 are argued unreachable in [tb/README.rst](tb/README.rst) and those new in 1.2 in [runs/rel-6.rst](runs/rel-6.rst); one hand-made change of the sliver test (192 to 128) survives the 1.1 bench for the same reason. In the 1.1 ECO the router moved the wires of four neighbouring nets besides the 25 that the change touched. The 16-tile bump table keeps its released values, of which nine VSS points sit 0.24 um off the centre of their strap as today's script writes it (`signoff/gpp_top.bumps.toml`).
 
 ## Using it
 
@@ -313,7 +313,7 @@ The test command is
 
     make ci
 
-which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, for release 1.2 the lock check of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it, and for release 1.3 the lock check and sign-off's functional checks of both 1.3 configurations, the 1.3 tile through placement with the guards, its floorplan check against its derivation and its refusals of a tile one site wider and of a moved pin, the 1.3 top through placement on views of the placed 1.3 tile with its floorplan check against both height derivations and CI's placed 1.0 top, with its refusals of a die below the column's floor, a column moved by half the change in height and a turned tile, and sign-off's early checks on the 1.3 tile, and for releases 1.4, 2.1 and 3.1 the check that the patched model writes 1.3's cases under the 1.1 rule, the patched model's self-checks, the new cases on 1.3's RTL (each must fail) and on 1.4's (each must pass), the lock check and sign-off's functional checks of both 1.4 configurations, the 1.4 tile through placement with its floorplan check and sign-off's early checks on it, the lock check of the 2.1 and 3.1 configurations, and the unit-weight check on the 1.4 and 3.1 tops with the tile bench's split runs (`make vr-weights`). Each step prints its time in seconds, and CI ends with a line `N passed, N failed`. Sign-off's functional checks of the 1.2 and 1.3 configurations are left out of CI: 1.3's ran the same checks as 1.2's on byte-identical sources, cases and bench, and 1.4, which replaces 1.3, runs its own; `make signoff` still runs them all in full. CI's aim is 50 minutes, within the 180-minute limit; sign-off's checks there take one job a core. CI's own run of commit 886d597 (44 steps, 1.4's two functional steps in place of 1.3's and eight short ones added) passed in 56.4 minutes (3,382 s), over that aim; the 1.3 release's last commit (b4e8c9a, 36 steps) had taken 42.8 minutes (2,570 s). Commit 6d328e8 adds the unit-weight check. `.ci/run` on it, in a clean clone beside the repository with an empty HOME on this machine's 15 cores, passed its 45 steps in 47.1 minutes (2,828 s). The four top-level functional steps, mostly sign-off's mutants, took 29 of those minutes: 1.0 347 s, 1.1 410 s, 3.0 343 s and 1.4 630 s. The four tile-level ones took 290 s, the seven early-check steps 440 s and the unit-weight check 25 s. CI's log gives each step's time. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
+which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, every result's cycle at the top's ports with 16 and 12 tiles against the plan's latency rules and the same check's refusal of a sequencer with the wrong idle cycles (`make result-times` and `make result-times-bad`, run times-1), sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, for release 1.2 the lock check of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it, and for release 1.3 the lock check and sign-off's functional checks of both 1.3 configurations, the 1.3 tile through placement with the guards, its floorplan check against its derivation and its refusals of a tile one site wider and of a moved pin, the 1.3 top through placement on views of the placed 1.3 tile with its floorplan check against both height derivations and CI's placed 1.0 top, with its refusals of a die below the column's floor, a column moved by half the change in height and a turned tile, and sign-off's early checks on the 1.3 tile, and for releases 1.4, 2.1 and 3.1 the check that the patched model writes 1.3's cases under the 1.1 rule, the patched model's self-checks, the new cases on 1.3's RTL (each must fail) and on 1.4's (each must pass), the lock check and sign-off's functional checks of both 1.4 configurations, the 1.4 tile through placement with its floorplan check and sign-off's early checks on it, the lock check of the 2.1 and 3.1 configurations, and the unit-weight check on the 1.4 and 3.1 tops with the tile bench's split runs (`make vr-weights`). Each step prints its time in seconds, and CI ends with a line `N passed, N failed`. Sign-off's functional checks of the 1.2 and 1.3 configurations are left out of CI: 1.3's ran the same checks as 1.2's on byte-identical sources, cases and bench, and 1.4, which replaces 1.3, runs its own; `make signoff` still runs them all in full. CI's aim is 50 minutes, within the 180-minute limit; sign-off's checks there take one job a core. CI's own run of commit 886d597 (44 steps, 1.4's two functional steps in place of 1.3's and eight short ones added) passed in 56.4 minutes (3,382 s), over that aim; the 1.3 release's last commit (b4e8c9a, 36 steps) had taken 42.8 minutes (2,570 s). Commit 6d328e8 adds the unit-weight check. `.ci/run` on it, in a clean clone beside the repository with an empty HOME on this machine's 15 cores, passed its 45 steps in 47.1 minutes (2,828 s). The four top-level functional steps, mostly sign-off's mutants, took 29 of those minutes: 1.0 347 s, 1.1 410 s, 3.0 343 s and 1.4 630 s. The four tile-level ones took 290 s, the seven early-check steps 440 s and the unit-weight check 25 s. CI's own run of commit a671870 (the same 45 steps) passed in 46.1 minutes (2,764 s), inside the aim. Commit 7b6f784 adds the two result-time steps, about 20 s together. CI's log gives each step's time. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
 
 `make signoff` makes the 1.1 sources (`make eco1-sources`), builds 1.0's tile, 1.1's tile and 1.0's placed top, and then runs sequences side by side, with one sign-off run at a time. The first signs off 1.0's tile, rebuilds 1.0's top to GDS and signs it off, runs the own checks (`make checks check-bad xcheck twelve top-equivalence`), signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). The second lays out the 12-tile top in `build/t12`, signs off the tile where it stands in the 12-tile bench and then the top, and runs the own checks on 3.0 (`make t12-own-checks`). The third builds 2.0's tile and top in `build/g1125` on cores 8 to 14, signs them off and runs the own checks on 2.0 (`make g1125-own-checks`). A fourth follows the third on the same cores: it builds 1.2's tile and top in `build/lp`, signs them off and runs the own checks on 1.2 (`make lp-own-checks`), and a fifth after it builds 1.3's in `build/ar`, signs them off and runs the own checks on 1.3 (`make ar-own-checks`). Three more follow on those cores for 1.4, 2.1 and 3.1, in `build/vr`, `build/g1125v` and `build/t12v` (`make signoff-vr`, `signoff-g1125v` and `signoff-t12v`, each with its own checks). It took 165 minutes in run rel-6 without 1.3; in rel-7 the disk filled during its tenth sign-off, after 97 minutes, and the rest ran again in the same clone. `make handoff`, `make handoff-eco1`, `make handoff-g1125`, `make handoff-t12`, `make handoff-lp`, `make handoff-ar`, `make handoff-vr`, `make handoff-g1125v` and `make handoff-t12v` gather the nine hand-offs in `build/handoff`, `build/eco1/handoff`, `build/g1125/handoff`, `build/t12/handoff`, `build/lp/handoff`, `build/ar/handoff`, `build/vr/handoff`, `build/g1125v/handoff` and `build/t12v/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make g1125-tile-final` (any stage rule with the prefix `g1125-` runs at the grade), `make t12-top-final` (any top rule with the prefix `t12-` runs for the derivative), `make t12-latency`, `make model` (regenerates `tests/cases`), `make doc-images`, `make g1125-doc-images`, `make t12-doc-images`, `make lp-tile-final` and `make lp-top-final` (any stage rule with the prefix `lp-` runs for 1.2), `make lp-doc-images`, `make ar-tile-final` and `make ar-top-final` (any stage rule with the prefix `ar-` runs for 1.3), `make ar-probes` (the 1.3 tile's power at every instance), `make ar-area` (cell area by class against 1.2), `make ar-congestion`, `make ar-bumps` and `make ar-doc-images`, and for 1.4, 2.1 and 3.1 any stage rule with the prefix `vr-`, `g1125v-` or `t12v-`, `make vr-area`, `make vr-probes` (the 1.4 tile's power at every instance), `make vr-congestion`, `make vr-bumps`, `make vr-bench-bad`, `make vr-guard-bad`, `make vr-weights` (the unit-weight check and the tile bench's split runs), `make vr-hold-trace` (the 1.4 tile's hold buffers by register group against 1.3's), `make t12v-probes` (the 3.1 tile's power at every instance) and `make vr-doc-images`.
 

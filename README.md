@@ -313,7 +313,7 @@ The test command is
 
     make ci
 
-which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, every result's cycle at the top's ports with 16 and 12 tiles against the plan's latency rules and the same check's refusal of a sequencer with the wrong idle cycles (`make result-times` and `make result-times-bad`, run times-1), sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, for release 1.2 the lock check of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it, and for release 1.3 the lock check and sign-off's functional checks of both 1.3 configurations, the 1.3 tile through placement with the guards, its floorplan check against its derivation and its refusals of a tile one site wider and of a moved pin, the 1.3 top through placement on views of the placed 1.3 tile with its floorplan check against both height derivations and CI's placed 1.0 top, with its refusals of a die below the column's floor, a column moved by half the change in height and a turned tile, and sign-off's early checks on the 1.3 tile, and for releases 1.4, 2.1 and 3.1 the check that the patched model writes 1.3's cases under the 1.1 rule, the patched model's self-checks, the new cases on 1.3's RTL (each must fail) and on 1.4's (each must pass), the lock check and sign-off's functional checks of both 1.4 configurations, the 1.4 tile through placement with its floorplan check and sign-off's early checks on it, the lock check of the 2.1 and 3.1 configurations, and the unit-weight check on the 1.4 and 3.1 tops with the tile bench's split runs (`make vr-weights`). Each step prints its time in seconds, and CI ends with a line `N passed, N failed`. Sign-off's functional checks of the 1.2 and 1.3 configurations are left out of CI: 1.3's ran the same checks as 1.2's on byte-identical sources, cases and bench, and 1.4, which replaces 1.3, runs its own; `make signoff` still runs them all in full. CI's aim is 50 minutes, within the 180-minute limit; sign-off's checks there take one job a core. CI's own run of commit 886d597 (44 steps, 1.4's two functional steps in place of 1.3's and eight short ones added) passed in 56.4 minutes (3,382 s), over that aim; the 1.3 release's last commit (b4e8c9a, 36 steps) had taken 42.8 minutes (2,570 s). Commit 6d328e8 adds the unit-weight check. `.ci/run` on it, in a clean clone beside the repository with an empty HOME on this machine's 15 cores, passed its 45 steps in 47.1 minutes (2,828 s). The four top-level functional steps, mostly sign-off's mutants, took 29 of those minutes: 1.0 347 s, 1.1 410 s, 3.0 343 s and 1.4 630 s. The four tile-level ones took 290 s, the seven early-check steps 440 s and the unit-weight check 25 s. CI's own run of commit a671870 (the same 45 steps) passed in 46.1 minutes (2,764 s), inside the aim. Commit 7b6f784 adds the two result-time steps, about 20 s together. CI's log gives each step's time. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
+which runs, in order, the model's self-checks, the four-state check of the control outputs, the 12-tile simulation, every result's cycle at the top's ports with 16 and 12 tiles against the plan's latency rules and the same check's refusal of a sequencer with the wrong idle cycles (`make result-times` and `make result-times-bad`, run times-1), sign-off's functional checks (lock, design, bench, coverage, mutants) at both levels, the tile's flow through placement with its guards, the floorplan check and its refusal of a bad DEF, the equivalence proof of the placed tile, the top's flow through placement on views of the placed tile with the same guards, the top's floorplan check and its refusal of a turned tile, sign-off's early checks on the placed tile and the placed top, for release 1.1 the check that the patched model writes the committed cases under the 1.0 rule, the patched model's self-checks and sign-off's functional checks of both ECO configurations, for release 2.0 the lock check of both grade configurations, the grade's tile through placement with the guards and its floorplan check against 1.0's tile, and sign-off's early checks on it, and for release 3.0 the lock check and sign-off's functional checks of both derivative configurations, the derivative's top through placement with the guards, its floorplan check against 1.0's placed top with its refusal of a turned tile, and sign-off's early checks on it, for release 1.2 the lock check of both 1.2 configurations, the 1.2 tile through placement with the guards, its floorplan check against 1.0's placed tile, the comparison of its placed LEF with 1.0's, and sign-off's early checks on it, and for release 1.3 the lock check and sign-off's functional checks of both 1.3 configurations, the 1.3 tile through placement with the guards, its floorplan check against its derivation and its refusals of a tile one site wider and of a moved pin, the 1.3 top through placement on views of the placed 1.3 tile with its floorplan check against both height derivations and CI's placed 1.0 top, with its refusals of a die below the column's floor, a column moved by half the change in height and a turned tile, and sign-off's early checks on the 1.3 tile, and for releases 1.4, 2.1 and 3.1 the check that the patched model writes 1.3's cases under the 1.1 rule, the patched model's self-checks, the new cases on 1.3's RTL (each must fail) and on 1.4's (each must pass), the lock check and sign-off's functional checks of both 1.4 configurations, the 1.4 tile through placement with its floorplan check and sign-off's early checks on it, the lock check of the 2.1 and 3.1 configurations, and the unit-weight check on the 1.4 and 3.1 tops with the tile bench's split runs (`make vr-weights`). Each step prints its time in seconds, and CI ends with a line `N passed, N failed`. Sign-off's functional checks of the 1.2 and 1.3 configurations are left out of CI: 1.3's ran the same checks as 1.2's on byte-identical sources, cases and bench, and 1.4, which replaces 1.3, runs its own; `make signoff` still runs them all in full. CI's aim is 50 minutes, within the 180-minute limit; sign-off's checks there take one job a core. CI's own run of commit 886d597 (44 steps, 1.4's two functional steps in place of 1.3's and eight short ones added) passed in 56.4 minutes (3,382 s), over that aim; the 1.3 release's last commit (b4e8c9a, 36 steps) had taken 42.8 minutes (2,570 s). Commit 6d328e8 adds the unit-weight check. `.ci/run` on it, in a clean clone beside the repository with an empty HOME on this machine's 15 cores, passed its 45 steps in 47.1 minutes (2,828 s). The four top-level functional steps, mostly sign-off's mutants, took 29 of those minutes: 1.0 347 s, 1.1 410 s, 3.0 343 s and 1.4 630 s. The four tile-level ones took 290 s, the seven early-check steps 440 s and the unit-weight check 25 s. CI's own run of commit a671870 (the same 45 steps) passed in 46.1 minutes (2,764 s), inside the aim. Commit 7b6f784 adds the two result-time steps, 14 s together. `.ci/run` on ae7749e in a clean clone with an empty HOME passed its 47 steps, and the steps' times add up to 49.7 minutes (2,980 s). CI's log gives each step's time. CI leaves out routing, the ECOs and the whole sign-off, which `make signoff` runs.
 
 `make signoff` makes the 1.1 sources (`make eco1-sources`), builds 1.0's tile, 1.1's tile and 1.0's placed top, and then runs sequences side by side, with one sign-off run at a time. The first signs off 1.0's tile, rebuilds 1.0's top to GDS and signs it off, runs the own checks (`make checks check-bad xcheck twelve top-equivalence`), signs off the 1.1 tile and the top with the 1.1 tiles, and runs the own checks on 1.1 (`make eco1-own-checks`). The second lays out the 12-tile top in `build/t12`, signs off the tile where it stands in the 12-tile bench and then the top, and runs the own checks on 3.0 (`make t12-own-checks`). The third builds 2.0's tile and top in `build/g1125` on cores 8 to 14, signs them off and runs the own checks on 2.0 (`make g1125-own-checks`). A fourth follows the third on the same cores: it builds 1.2's tile and top in `build/lp`, signs them off and runs the own checks on 1.2 (`make lp-own-checks`), and a fifth after it builds 1.3's in `build/ar`, signs them off and runs the own checks on 1.3 (`make ar-own-checks`). Three more follow on those cores for 1.4, 2.1 and 3.1, in `build/vr`, `build/g1125v` and `build/t12v` (`make signoff-vr`, `signoff-g1125v` and `signoff-t12v`, each with its own checks). It took 165 minutes in run rel-6 without 1.3; in rel-7 the disk filled during its tenth sign-off, after 97 minutes, and the rest ran again in the same clone. `make handoff`, `make handoff-eco1`, `make handoff-g1125`, `make handoff-t12`, `make handoff-lp`, `make handoff-ar`, `make handoff-vr`, `make handoff-g1125v` and `make handoff-t12v` gather the nine hand-offs in `build/handoff`, `build/eco1/handoff`, `build/g1125/handoff`, `build/t12/handoff`, `build/lp/handoff`, `build/ar/handoff`, `build/vr/handoff`, `build/g1125v/handoff` and `build/t12v/handoff`, as tabled in [doc/integration.rst](doc/integration.rst). Other targets: `make tile-final`, `make top-final`, `make eco1-tile`, `make g1125-tile-final` (any stage rule with the prefix `g1125-` runs at the grade), `make t12-top-final` (any top rule with the prefix `t12-` runs for the derivative), `make t12-latency`, `make model` (regenerates `tests/cases`), `make doc-images`, `make g1125-doc-images`, `make t12-doc-images`, `make lp-tile-final` and `make lp-top-final` (any stage rule with the prefix `lp-` runs for 1.2), `make lp-doc-images`, `make ar-tile-final` and `make ar-top-final` (any stage rule with the prefix `ar-` runs for 1.3), `make ar-probes` (the 1.3 tile's power at every instance), `make ar-area` (cell area by class against 1.2), `make ar-congestion`, `make ar-bumps` and `make ar-doc-images`, and for 1.4, 2.1 and 3.1 any stage rule with the prefix `vr-`, `g1125v-` or `t12v-`, `make vr-area`, `make vr-probes` (the 1.4 tile's power at every instance), `make vr-congestion`, `make vr-bumps`, `make vr-bench-bad`, `make vr-guard-bad`, `make vr-weights` (the unit-weight check and the tile bench's split runs), `make vr-hold-trace` (the 1.4 tile's hold buffers by register group against 1.3's), `make t12v-probes` (the 3.1 tile's power at every instance) and `make vr-doc-images`.
 

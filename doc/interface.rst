@@ -91,23 +91,23 @@ Tile ports
 
 .. table:: ``gpp_tile`` chain ports (``in_`` on the west, ``out_`` on the east)
 
-   ======================= ==== ========================================================
-   Port                    Bits Meaning
-   ======================= ==== ========================================================
-   ``*_rst_n``             1    Reset along the chain, active low
-   ``*_ctl_valid``         1    Row control valid, two cycles ahead of the row data
-   ``*_ctl_first``         1    First row of a coding unit
-   ``*_ctl_last``          1    Last row of a coding unit
-   ``*_ctl_shape``         4    Shape index, 0 to 13
-   ``*_ctl_row``           4    Grid row index within the unit
-   ``*_ctl_base``          7    Mode base of this tile
-   ``*_ctl_alpha``         8    Score weight of the mean difference
-   ``*_ctl_beta``          8    Score weight of the variance difference
-   ``*_row``               512  Grid row data, 16 points of 32 bits
-   ``*_list_valid``        1    A list is on ``*_list_data``
-   ``*_list_data``         62   Best-two list
-   ``scan_in``/``scan_out`` 2   Scan chains 0 and 1
-   ======================= ==== ========================================================
+   ======================== ==== ========================================================
+   Port                     Bits Meaning
+   ======================== ==== ========================================================
+   ``*_rst_n``              1    Reset along the chain, active low
+   ``*_ctl_valid``          1    Row control valid, two cycles ahead of the row data
+   ``*_ctl_first``          1    First row of a coding unit
+   ``*_ctl_last``           1    Last row of a coding unit
+   ``*_ctl_shape``          4    Shape index, 0 to 13
+   ``*_ctl_row``            4    Grid row index within the unit
+   ``*_ctl_base``           7    Mode base of this tile
+   ``*_ctl_alpha``          8    Score weight of the mean difference
+   ``*_ctl_beta``           8    Score weight of the variance difference
+   ``*_row``                512  Grid row data, 16 points of 32 bits
+   ``*_list_valid``         1    A list is on ``*_list_data``
+   ``*_list_data``          62   Best-two list
+   ``scan_in``/``scan_out`` 2    Scan chains 0 and 1
+   ======================== ==== ========================================================
 
 Row data point ``i`` is in bits ``32i + 31 : 32i``, with the rebased sample prefix in the low 12 bits and the square prefix in the high 20, as in the integral memories. A tile's ``in_row`` is meaningful two cycles after ``in_ctl_valid`` was high, and is ignored at other times.
 
